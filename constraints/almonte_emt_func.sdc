@@ -81,8 +81,9 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 # rst_n is asynchronous and enters only its two-flop synchronizer.
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset.u_main_sync.meta_q*/D}]
-# rst_reg_n is asynchronous and enters only its two-flop synchronizer.
-set_max_delay 900 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reset.u_port_sync.meta_q*/D}]
+# rst_reg_n is asynchronous and enters only its two two-flop synchronizers,
+# one in clk_reg and one in clk (u_port_up_sync, which holds off the bridge).
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reset.u_port_sync.meta_q*/D u_reset.u_port_up_sync.meta_q*/D}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 

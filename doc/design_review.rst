@@ -165,6 +165,18 @@ pytest tests of the reference model.
        lost and counted.
      - ``+test=errors``, log entries checked for bank, bucket and way. Model tests
        of the held entry and the lost count
+   * - DR-16
+     - At power-up the main clock domain leaves its reset after 16 ``clk`` cycles,
+       while the register side's request flop may still hold any value until its
+       own reset acts, up to three ``clk_reg`` cycles after ``rst_reg_n`` falls.
+       The bridge could take that value as a request and write a register after the
+       main reset had cleared it. Found by the four-state run of the netlists from
+       a time-zero reset (unknown results from about cycle 310 after ``rst_n``).
+     - high
+     - The main clock domain synchronizes ``rst_reg_n`` itself and the bridge starts
+       no transfer while it is low. By the time it is seen high, the port's reset
+       has held the request low and the request's synchronizer shows it.
+     - Four-state run of the netlists from a time-zero reset of both domains
 
 Three points of the plan were corrected without a finding:
 

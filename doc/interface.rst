@@ -560,6 +560,11 @@ which it falls, is either done whole in the main clock domain or not at all, and
 is never acknowledged. A transfer may start in the first cycle after
 ``rst_reg_n`` rises.
 
+- While ``rst_reg_n`` is low, as seen by a two-flop synchronizer in the main clock
+  domain, the main clock domain starts no transfer. So at power-up, with both resets
+  asserted together and ``rst_n`` released first, a request flop of the register
+  side that has not yet been reset never reaches the registers.
+
 Both resets may be asserted in any order and together.
 
 Bank partition

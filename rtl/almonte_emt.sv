@@ -37,6 +37,7 @@ module almonte_emt
   logic bank_rst_n;
   logic ready;
   logic port_rst_n;
+  logic port_up;
 
   emt_reset u_reset (
     .clk        (clk),
@@ -46,7 +47,8 @@ module almonte_emt
     .main_rst_n (main_rst_n),
     .bank_rst_n (bank_rst_n),
     .ready      (ready),
-    .port_rst_n (port_rst_n)
+    .port_rst_n (port_rst_n),
+    .port_up    (port_up)
   );
 
   // SLOT SCHEDULER AND HASH STAGE
@@ -370,6 +372,7 @@ module almonte_emt
   emt_bridge u_bridge (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .port_up        (port_up),
     .scan_en        (scan_en),
     .transfer_req   (transfer_req),
     .transfer_we    (transfer_we),

@@ -2,6 +2,7 @@
 module emt_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_up,   // rst_reg_n is seen high
   input  logic        scan_en,
 
   // from the clk_reg half
@@ -32,12 +33,14 @@ module emt_bridge (
   );
 
   // CAPTURE
+  // A transfer starts only while the register side is seen out of reset, so a request
+  // flop that holds any value before its reset has acted, at power-up, starts none.
   logic start;
   logic access;
   logic bus_we;
   logic capture_clk;
 
-  assign start = req_seen & !transfer_ack & !access & rst_n;
+  assign start = req_seen & !transfer_ack & !access & rst_n & port_up;
 
   emt_clock_gate u_capture_gate (
     .clk         (clk),

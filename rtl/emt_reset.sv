@@ -7,7 +7,8 @@ module emt_reset (
   output logic main_rst_n,   // clk domain, for the top
   output logic bank_rst_n,   // clk domain, two cycles behind main_rst_n
   output logic ready,        // lookups and maintenance may enter
-  output logic port_rst_n    // clk_reg domain
+  output logic port_rst_n,   // clk_reg domain
+  output logic port_up       // clk domain: rst_reg_n is seen high
 );
 
   // SYNCHRONIZERS
@@ -21,6 +22,19 @@ module emt_reset (
     .clk (clk_reg),
     .d   (rst_reg_n),
     .q   (port_rst_n)
+  );
+
+  // REGISTER PORT RESET, SEEN FROM THE MAIN DOMAIN
+  // The bridge takes no request while rst_reg_n is low. At power-up the register
+  // side's request flop holds any value until its own reset has acted, and the main
+  // domain may leave its reset first (16 clk cycles against 4 clk_reg cycles). By the
+  // time this synchronizer shows rst_reg_n high, the port's reset has held the request
+  // low for at least one clk_reg cycle, and the request's own synchronizer, which is
+  // as long as this one, shows it low.
+  emt_sync #(.WIDTH(1)) u_port_up_sync (
+    .clk (clk),
+    .d   (rst_reg_n),
+    .q   (port_up)
   );
 
   // BANK RESET PIPELINE

@@ -58,7 +58,7 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets at the pins, each into its own two-flop synchronizer (u_reset)"
+reason = "asynchronous resets at the pins into two-flop synchronizers (u_reset): rst_n into clk, rst_reg_n into clk_reg and, to hold off the bridge, into clk"
 
 [[crossing]]
 scheme = "synchroniser"
