@@ -178,8 +178,9 @@ Floorplan
 The die is about 545 x 342 um, with the eight banks in two rows of four and a
 12 um spine between them. The lookup pins are on the west edge at the spine's
 height, and every other pin is on the south edge. The block routes on M1 to M7
-and its power grid ends in M7 straps, so the chip's grid connects from the
-layers above M7.
+and its power grid ends in M7 straps, a VDD and VSS pair every 2.7 um, so the
+chip's grid connects from the layers above M7. Sign-off feeds the M7 straps where
+M8 straps every 21.6 um would cross them.
 
 A keep-out of 25 x 25 um at the north-east corner is left free of cells and of
 every routing layer from M1 to M7 for the chip's process and thermal monitor.

@@ -42,7 +42,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 5.4 \
+# M7 pairs every 2.7 um carry the banks' current. Each bank's supply pin
+# takes its current at its middle, and at a 10.8 um pitch the strap nearest
+# to it dropped 16 mV (2.3%) between the feed points. M7 carries almost no
+# signal wire at this level.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 2.7 -offset 1.35 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -53,8 +57,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # BANKS
 # The banks bring their supply up to M6 pins. The core grid's M7 straps
 # cross them, and this grid only drops the vias.
+# The halo is half the rows' 0.54 um, so that the M5 straps of the spine and
+# the channels reach the rail of the row next to a bank. With 0.54 they
+# stopped a rail short, and that rail fed its row from 50 um away (112 mV).
 define_pdn_grid -name bank -macro -cells emt_bank -voltage_domains CORE \
-  -halo {1.08 0.54 1.08 0.54} -grid_over_pg_pins
+  -halo {1.08 0.27 1.08 0.27} -grid_over_pg_pins
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
