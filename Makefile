@@ -55,8 +55,11 @@ signoff-bank: bank-handoff
 signoff-top: signoff-bank top-finish
 	signoff run signoff/almonte_emt.toml --out build/signoff/almonte_emt -j $(THREADS)
 
+# Flat timing reads the netlists and parasitics of both sign-off runs, so
+# own-checks comes after them ('make -k signoff' runs it after a failed run).
 own-checks: top-finish
-	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix fourstate CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
+	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix fourstate scan-shift flat-timing \
+	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

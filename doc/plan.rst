@@ -233,6 +233,11 @@ with OCV, hold at the slow and fast corners. The lookup inputs have 40% of the
 period as input delay and the lookup outputs 45% as output delay. The register
 port has 3.2 ns in both directions.
 
+The top's tree is held to the banks' insertion delay, so that the top's
+registers and the banks' registers are clocked together. The flat timing run
+reports the insertion delay and skew of both clocks over every register and SRAM
+clock pin of both levels, and judges setup and hold across the hierarchy.
+
 The bridge carries a level request and a level acknowledge through two-flop
 synchronizers. Address, write data and read data are held stable while they
 cross, so they are qualified crossings. The crossing paths get ``set_max_delay``

@@ -5,6 +5,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 IVERILOG ?= iverilog
 VVP ?= vvp
+STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: floorplan-check-bank floorplan-check-top fourstate vt-mix vt-mix-bank vt-mix-top check-cases
@@ -95,3 +96,118 @@ vt-mix-top:
 # BAD CASES
 check-cases:
 	@$(PYTHON) tests/cases/run_cases.py --build $(CHECKS_BUILD)/cases
+
+# FLAT TIMING
+# The top with the eight banks as routed netlists and each copy's parasitics,
+# from the two levels' sign-off runs, in both modes at both corners. Every
+# setup and hold slack must be at least 0. The sequential Liberty is read from
+# copies without 'when' on the clock gates' clock arcs (see flat_timing.tcl).
+FLAT_TOP ?= build/signoff/almonte_emt
+FLAT_BANK ?= build/signoff/emt_bank
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat
+FLAT_PERIOD ?=
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/flat_$(run).rpt)
+	@$(PYTHON) scripts/flat_verdict.py $^
+
+$(FLAT_BUILD)/seq/.done:
+	@mkdir -p $(FLAT_BUILD)/seq
+	@for file in $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib; do \
+	  sed -e 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$file > $(FLAT_BUILD)/seq/$$(basename $$file) || exit 1; \
+	  ! grep -q 'when : "(ENA) + (!ENA \* SE)"' $(FLAT_BUILD)/seq/$$(basename $$file) \
+	    || { echo "FLAT FAIL ($$file: the clock gates' when was not removed)"; exit 1; }; \
+	done
+	@ls $(FLAT_BUILD)/seq/*.lib | wc -l | grep -qx 6 || { echo "FLAT FAIL (six sequential libraries expected in $(FLAT_LIB_DIR))"; exit 1; }
+	@touch $@
+
+# Each run is forced, since its inputs are the sign-off runs' folders.
+$(FLAT_BUILD)/flat_%.rpt: $(FLAT_BUILD)/seq/.done FORCE
+	@rm -f $@
+	@echo "flat timing $*"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
+	  FLAT_SEQ_DIR=$(FLAT_BUILD)/seq FLAT_REPORT=$@.tmp FLAT_PERIOD=$(FLAT_PERIOD) FLOW_HOME=$(FLOW_HOME) \
+	  timeout $(CHECK_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	  > $(FLAT_BUILD)/flat_$*.log 2>&1 \
+	  || { tail -n 20 $(FLAT_BUILD)/flat_$*.log; echo "FLAT FAIL ($* did not finish, log in $(FLAT_BUILD)/flat_$*.log)"; exit 1; }
+	@mv $@.tmp $@
+
+# Seen to fail: the same runs at a 700 ps clock must miss setup.
+flat-timing-bad:
+	@if $(MAKE) --no-print-directory flat-timing FLAT_PERIOD=700 FLAT_BUILD=$(CHECKS_BUILD)/flat_bad FLAT_RUNS=func_SS; then \
+	  echo "flat timing passed at 700 ps: the check does not fail"; exit 1; \
+	else echo "flat timing fails at 700 ps, as it must"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# SCAN SHIFT
+# Shifts a random stream through every chain of the final netlists, with scan_en
+# and test_mode at 1, and checks each scan output from the cycle that the
+# chain's length gives, then every flop against its place in the chain listing.
+# The bank is run alone (4 chains) and inside the top (36 chains, 32 of them
+# through the eight copies). The cell models are the platform's, with LVT and
+# SLVT copies as for the four-state run, and their flops' QN is given 10 ps: the
+# clock tree's buffers have no delay in simulation, so without it a flop deep in
+# the tree would take its neighbour's new value.
+SCAN_BUILD ?= $(CHECKS_BUILD)/scan
+SCAN_BANK_NETLIST ?= build/emt_bank/final.v
+SCAN_TOP_NETLIST ?= build/almonte_emt/final.v
+SCAN_BANK_CHAINS ?= build/emt_bank/scan_chains.txt
+SCAN_TOP_CHAINS ?= build/almonte_emt/scan_chains.txt
+SCAN_MACROS := $(addprefix $(SCAN_BUILD)/,$(addsuffix .v,$(FOURSTATE_MACROS)))
+
+.PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-bad
+scan-shift: scan-shift-bank scan-shift-top
+
+$(SCAN_BUILD)/cells.done:
+	@test -n "$(ASAP7_RVT_MODELS)" || { echo "SCAN FAIL (no cell models in $(ASAP7_VERILOG)/stdcell)"; exit 1; }
+	@mkdir -p $(SCAN_BUILD)
+	@for vt in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.01 (QN, int_fwire_IQN);/' \
+	    $(ASAP7_RVT_MODELS) > $(SCAN_BUILD)/cells_$$vt.v || exit 1; \
+	  grep -q 'buf #0.01 (QN, int_fwire_IQN);' $(SCAN_BUILD)/cells_$$vt.v \
+	    || { echo "SCAN FAIL (the flops' QN in $(ASAP7_VERILOG)/stdcell has changed, no delay given)"; exit 1; }; \
+	done
+	@for macro in $(FOURSTATE_MACROS); do \
+	  sed -e '/^\s*specify\s*$$/,/^\s*endspecify\s*$$/d' $(ASAP7_VERILOG)/$$macro.v > $(SCAN_BUILD)/$$macro.v || exit 1; \
+	done
+	@touch $@
+
+# $(1) level, $(2) netlists, $(3) chain table options, $(4) defines
+define scan_shift_run
+	@for file in $(2); do test -f $$file || { echo "SCAN FAIL (no netlist $$file)"; exit 1; }; done
+	@mkdir -p $(SCAN_BUILD)/$(1)
+	@$(PYTHON) scripts/scan_chains_vh.py --level $(1) $(3) --params $(SCAN_BUILD)/$(1)/scan_params.vh --out $(SCAN_BUILD)/$(1)/scan_chains.vh
+	@timeout $(CHECK_TIMEOUT) $(IVERILOG) -g2012 $(4) -I $(SCAN_BUILD)/$(1) -o $(SCAN_BUILD)/$(1)/scan.vvp tests/scan/scan_shift_tb.v \
+	  $(2) $(SCAN_BUILD)/cells_R.v $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v $(SCAN_MACROS) \
+	  > $(SCAN_BUILD)/$(1)/compile.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(SCAN_BUILD)/$(1)/compile.log | head -n 20; \
+	       echo "SCAN FAIL (Icarus could not compile, log in $(SCAN_BUILD)/$(1)/compile.log)"; exit 1; }
+	@status=0; timeout $(CHECK_TIMEOUT) $(VVP) -n $(SCAN_BUILD)/$(1)/scan.vvp > $(SCAN_BUILD)/$(1)/run.log 2>&1 || status=$$?; \
+	  grep '^SCAN' $(SCAN_BUILD)/$(1)/run.log || true; \
+	  test $$status -eq 0 || { echo "SCAN FAIL (vvp exit $$status, log in $(SCAN_BUILD)/$(1)/run.log)"; exit 1; }; \
+	  grep -q '^SCAN PASS$$' $(SCAN_BUILD)/$(1)/run.log
+endef
+
+scan-shift-bank: $(SCAN_BUILD)/cells.done
+	$(call scan_shift_run,bank,$(SCAN_BANK_NETLIST),--bank-chains $(SCAN_BANK_CHAINS),)
+
+scan-shift-top: $(SCAN_BUILD)/cells.done
+	$(call scan_shift_run,top,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST),--bank-chains $(SCAN_BANK_CHAINS) --top-chains $(SCAN_TOP_CHAINS),-DLEVEL_TOP)
+
+# Seen to fail: the bank's listing with two flops of chain 0 swapped, and with
+# the last flop of chain 1 left out.
+scan-shift-bad: $(SCAN_BUILD)/cells.done
+	@mkdir -p $(SCAN_BUILD)/bad
+	@awk '$$1 == "0" && $$2 == "10" { $$2 = "11"; print; next } $$1 == "0" && $$2 == "11" { $$2 = "10"; print; next } { print }' \
+	  $(SCAN_BANK_CHAINS) > $(SCAN_BUILD)/bad/swapped.txt
+	@last=$$(awk '$$1 == "1"' $(SCAN_BANK_CHAINS) | wc -l); \
+	  awk -v last=$$((last - 1)) '!($$1 == "1" && $$2 == last)' $(SCAN_BANK_CHAINS) > $(SCAN_BUILD)/bad/short.txt
+	@for case in swapped short; do \
+	  if $(MAKE) --no-print-directory scan-shift-bank SCAN_BUILD=$(SCAN_BUILD) SCAN_BANK_CHAINS=$(SCAN_BUILD)/bad/$$case.txt > $(SCAN_BUILD)/bad/$$case.log 2>&1; then \
+	    echo "scan shift passes with the $$case listing: the check does not fail"; exit 1; \
+	  else echo "scan shift fails with the $$case listing, as it must:"; grep '^SCAN' $(SCAN_BUILD)/bad/$$case.log | head -n 3; fi; \
+	done
