@@ -11,6 +11,7 @@ export FLOW_HOME PLATFORM_DIR THREADS
 include flow/emt_bank.mk
 include flow/almonte_emt.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # MODEL AND VECTORS
 .PHONY: model-test vectors
@@ -46,14 +47,20 @@ early-top-synth: top-bank-budget
 # FULL SIGN-OFF
 # Every level from a clean build to GDS, the command at each level, and the
 # project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff signoff-bank signoff-top own-checks
-signoff: signoff-bank signoff-top own-checks
+.PHONY: signoff signoff-bank signoff-top own-checks signoff-eco
+signoff: signoff-bank signoff-top own-checks signoff-eco
 
 signoff-bank: bank-handoff
 	signoff run signoff/emt_bank.toml --out build/signoff/emt_bank -j $(THREADS)
 
 signoff-top: signoff-bank top-finish
 	signoff run signoff/almonte_emt.toml --out build/signoff/almonte_emt -j $(THREADS)
+
+# The ECO revision at 943 ps: the bank's round and its sign-off, then the top's.
+signoff-eco: signoff-top eco-bank
+	signoff run signoff/emt_bank_943.toml --out build/signoff/emt_bank_943 -j $(THREADS)
+	$(MAKE) eco-top
+	signoff run signoff/almonte_emt_943.toml --out build/signoff/almonte_emt_943 -j $(THREADS)
 
 # Flat timing reads the netlists and parasitics of both sign-off runs, so
 # own-checks comes after them ('make -k signoff' runs it after a failed run).

@@ -1,0 +1,76 @@
+# ECO REVISION AT 943 PS
+# One repair round on each level's routed base database (eco/repair_943.tcl):
+# the bank first, then its views, then the top on those views. The base
+# databases, scripts and RTL are not changed, and the sign-off configurations
+# signoff/*_943.toml judge the rounds' results with a [frozen] table against
+# the base databases.
+ECO_BUILD ?= build/eco
+ECO_BANK := $(ECO_BUILD)/emt_bank
+ECO_TOP := $(ECO_BUILD)/almonte_emt
+# The bank's hold paths read 4 to 6 ps worse in flat timing than alone, and
+# the top's bank views carry their own error, so each round keeps 10 ps.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 10
+ECO_BANK_VIEWS := $(ECO_BANK)/views/emt_bank.lef $(foreach corner,slow fast typical,$(ECO_BANK)/views/emt_bank_$(corner).lib)
+
+ECO_GRT_ADJUSTMENT ?= 0.25
+
+eco_env = TMPDIR=/tmp FLOW_THREADS=$(FLOW_THREADS) OMP_NUM_THREADS=$(FLOW_THREADS) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT)
+
+# $(1) command, $(2) folder, $(3) log name
+eco_run = mkdir -p $(2) && ( $(eco_env) $(1) > $(2)/$(3).log 2>&1 \
+  || { tail -n 30 $(2)/$(3).log; echo "ECO stage $(3) failed, log in $(2)/$(3).log"; exit 1; } )
+
+.PHONY: eco eco-bank eco-top
+eco: eco-bank eco-top
+eco-bank: $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)
+eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
+
+# BANK
+$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(BANK_BUILD)/final.odb eco/repair_943.tcl \
+  eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl
+	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) CORNERS="slow fast" \
+	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_BANK),repair)
+	@cat $(ECO_BANK)/eco_943.rpt
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.def
+	rm -f $@
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BANK_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_BANK)/klayout.lyt --lef-files $(BANK_STREAM_LEFS) --reference-dir $(ECO_BANK)
+	@$(call eco_run,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=emt_bank \
+	  -rd in_def=$(ECO_BANK)/final.def -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_BANK)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BANK),gds)
+	test -s $@
+
+# Each Liberty view in a session of its own with one corner, as for the base.
+$(ECO_BANK)/views/emt_bank_%.lib: $(ECO_BANK)/final.odb $(BANK_FLOW)/views.tcl constraints/emt_bank_views.sdc
+	@mkdir -p $(ECO_BANK)/views
+	@$(call eco_run,BANK_BUILD=$(ECO_BANK) CORNERS=$* $(OPENROAD) -no_init -exit $(BANK_FLOW)/views.tcl,$(ECO_BANK),view_$*)
+
+$(ECO_BANK)/views/emt_bank.lef: $(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl
+	@mkdir -p $(ECO_BANK)/views
+	@$(call eco_run,BANK_BUILD=$(ECO_BANK) $(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,$(ECO_BANK),view_lef)
+
+# TOP
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(TOP_BUILD)/final.odb eco/repair_943.tcl \
+  eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS)
+	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) \
+	  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
+	  BANK_FAST_LIB=$(ECO_BANK)/views/emt_bank_fast.lib \
+	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_TOP),repair)
+	@cat $(ECO_TOP)/eco_943.rpt
+
+ECO_TOP_STREAM_LEFS := $(filter-out $(TOP_BANK_LEF),$(TOP_STREAM_LEFS)) $(ECO_BANK)/views/emt_bank.lef
+ECO_TOP_STREAM_GDS := $(filter-out $(TOP_BANK_GDS),$(TOP_STREAM_GDS)) $(ECO_BANK)/final.gds
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds
+	rm -f $@
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_TOP)/klayout.lyt --lef-files $(ECO_TOP_STREAM_LEFS) --reference-dir $(ECO_TOP)
+	@$(call eco_run,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=almonte_emt \
+	  -rd in_def=$(ECO_TOP)/final.def -rd in_files="$(ECO_TOP_STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_TOP),gds)
+	test -s $@

@@ -1,0 +1,36 @@
+# ECO revision at 943 ps
+include = ["signoff/almonte_emt.limits.toml", "signoff/almonte_emt.power.toml", "signoff/almonte_emt.common.toml"]
+design = "designs/almonte_emt_943.json"
+patience = 8
+
+[files]
+synth = "build/almonte_emt/synth.v"
+odb = "build/eco/almonte_emt/final.odb"
+gds = "build/eco/almonte_emt/final.gds"
+
+[frozen]
+start = "build/almonte_emt/final.odb"
+keep = ["ports", "logic", "clock_tree"]
+reason = "timing ECO on the routed base revision, which may only size, swap and buffer"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The bank's revision at 943 ps, with its own views
+[[macro]]
+name = "emt_bank"
+lef = "build/eco/emt_bank/views/emt_bank.lef"
+gds = "build/eco/emt_bank/final.gds"
+lib = { slow = "build/eco/emt_bank/views/emt_bank_slow.lib", fast = "build/eco/emt_bank/views/emt_bank_fast.lib", typical = "build/eco/emt_bank/views/emt_bank_typical.lib" }
+report = "build/signoff/emt_bank_943/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["eco/almonte_emt_func_943.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/almonte_emt_shift.sdc"]
