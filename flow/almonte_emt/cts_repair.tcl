@@ -28,6 +28,11 @@ report_tns
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+# Hold repair here works on placement parasitics. On global-route parasitics
+# each inserted buffer reroutes its nets by maze, and with the 2.7 um M7 grid
+# that took 20 minutes for the first 160 of some 1,300 buffers. The global
+# route stage repairs hold again on global-route parasitics.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # LEGALIZATION
