@@ -514,6 +514,11 @@ levels add, we split it into 2.0% in the bank and 1.0% at the top. The analysis
 assumes every SRAM is read every cycle, at 5 mW per ``fakeram_256x64`` and 8 mW
 per ``fakeram_256x128``.
 
+The top's grid ends in M7 straps, a VDD and VSS pair every 2.7 um. The chip's grid
+above it is taken as M8 straps every 21.6 um, so the analysis feeds every M7 strap
+at points 21.6 um apart. The bank's grid is fed at its M6 supply pins, as the top
+connects it.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 16 20 44

@@ -77,6 +77,26 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,144.3 um2
+   * - `top_signoff_1 <top_signoff_1.rst>`_
+     - almonte_emt
+     - whole sign-off run on top_route_1, SIGNOFF FAIL (ir, sdc, exceptions, levels, record)
+     - +71.2 ps
+     - 
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 2,144.3 um2
+   * - `bank_signoff_2 <bank_signoff_2.rst>`_
+     - emt_bank
+     - whole sign-off run on the bank of bank_signoff_1 with the RTL of commit 1082aab, SIGNOFF PASS
+     - +35.7 ps
+     - 
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 1,929.4 um2
 
 `reset_sweep <reset_sweep.rst>`_ records the change of the clearing sweep that
 the four-state run called for. ``signoff.csv`` holds the bank's recorded
