@@ -163,6 +163,20 @@ foreach net {VDD VSS} {
   }
 }
 
+# DATABASE, DEF AND NETLIST
+# Written before the last extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/final.v
+
 # RESULT
 extract $out/after.spef
 lappend summary [slack_line "after the round"]
@@ -170,15 +184,3 @@ puts [lindex $summary end]
 set report [open $out/eco_943.rpt w]
 puts $report [join $summary \n]
 close $report
-
-write_db $out/final.odb
-write_def $out/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out/final.v
