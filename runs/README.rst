@@ -97,6 +97,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 1,929.4 um2
+   * - `bank_eco_1 <bank_eco_1.rst>`_
+     - emt_bank, ECO revision
+     - ECO round and GDS, SIGNOFF PASS at 943 ps
+     - 
+     - +20.2 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 1,933.0 um2
 
 `reset_sweep <reset_sweep.rst>`_ records the change of the clearing sweep that
 the four-state run called for. ``signoff.csv`` holds the bank's recorded

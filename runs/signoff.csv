@@ -16,3 +16,20 @@ emt_bank,setup_slack_ns,0.035663
 emt_bank,synth_cells,9515
 emt_bank,timed_endpoints,9766
 emt_bank,wire_length_um,135536
+emt_bank_943,bench_cycles,14490
+emt_bank_943,bench_latency_cycles,10
+emt_bank_943,bench_lookups_per_16_cycles,15
+emt_bank_943,bench_window_end_ns,11321.9
+emt_bank_943,bench_window_start_ns,7455.7
+emt_bank_943,cell_area_um2,1933.03
+emt_bank_943,core_area_um2,14870.3
+emt_bank_943,die_area_um2,15140.4
+emt_bank_943,excepted_endpoints,0
+emt_bank_943,exceptions,2
+emt_bank_943,hold_slack_ns,0.006868
+emt_bank_943,period_ns,0.943
+emt_bank_943,power_mw,56.1737
+emt_bank_943,setup_slack_ns,0.020232
+emt_bank_943,synth_cells,9515
+emt_bank_943,timed_endpoints,9766
+emt_bank_943,wire_length_um,135461
