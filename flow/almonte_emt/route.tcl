@@ -29,6 +29,59 @@ foreach {scene side} {slow max fast min} {
 }
 
 # DETAILED ROUTE
+# M7 STRAP ENDS
+# The straps stop at the core's edge. Run out to the die's edge, the 2.7 um
+# grid and its supply pins met the scan pins on M7 along the south edge, and the router could not
+# clear the 46 shorts and spacing markers between them.
+set core [$block getCoreArea]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set ends {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} continue
+      lappend ends $box
+    }
+    foreach box $ends {
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$core yMin])}] \
+        [$box xMax] [expr {min([$box yMax], [$core yMax])}] STRIPE
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+puts "M7 straps cut back to the core: $trimmed"
+if {$trimmed == 0} {
+  error "no M7 strap reaches past the core"
+}
+
+# The supply pins, which pdngen draws over the straps out to the die's edge,
+# are cut back to the core in the same way.
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set bottom [expr {max([$box yMin], [$core yMin])}]
+      set top [expr {min([$box yMax], [$core yMax])}]
+      if {$top > $bottom} {
+        lappend boxes [list [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top]
+      }
+    }
+    odb::dbBPin_destroy $pin
+  }
+  if {[llength $boxes] == 0} {
+    error "no $net_name pin shape lies in the core"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $pin {*}$box
+  }
+  $pin setPlacementStatus FIRM
+  puts "$net_name pin shapes in the core: [llength $boxes]"
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
