@@ -175,39 +175,60 @@ proc worst_paths {delay count args} {
   }}} $paths]
 }
 
+# Port paths are reported apart and not judged here. Their budgets count from
+# the mean clock arrival of the registers, which flat timing takes over the
+# banks' registers too, while the top's own sign-off takes it over the top's
+# registers as the budgets mean. Paths between registers and SRAMs, across and
+# inside the banks, are what this run adds and judges.
+proc port_path {path} {
+  expr {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]}
+}
+
 set lines {}
 foreach {check delay} {setup max hold min} {
-  set paths [worst_paths $delay 1000000 -slack_max 0]
-  set worst [worst_paths $delay 1]
-  if {[llength $worst] == 0} {
-    error "flat timing: no $check path found"
-  }
-  set worst_slack [get_property [lindex $worst 0] slack]
-  set tns 0.0
-  set regions [dict create "inside a bank" 0 "across a bank's edge" 0 "top only" 0]
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$slack < 0} {
-      set tns [expr {$tns + $slack}]
-      dict incr regions [path_region $path]
-    }
-  }
-  set failing [llength $paths]
-  puts $report "\n# $check: worst path"
-  puts $report [sta::redirect_string_begin; report_checks -path_delay $delay -group_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1; sta::redirect_string_end]
-  # The worst endpoint of each region among the 2,000 worst of each group.
+  # Each search frees the paths of the one before, so every list is read
+  # before the next search.
+  set worst_slack ""
+  set worst_port ""
   set seen {}
   foreach path [worst_paths $delay 2000] {
+    set slack [get_property $path slack]
+    if {[port_path $path]} {
+      if {$worst_port eq ""} { set worst_port $slack }
+      continue
+    }
+    if {$worst_slack eq ""} { set worst_slack $slack }
     set region [path_region $path]
     if {$region in $seen} continue
     lappend seen $region
-    puts $report [format "# %s: worst %s: %.1f ps, %s -> %s" $check $region \
-      [get_property $path slack] \
+    puts $report [format "# %s: worst %s: %.1f ps, %s -> %s" $check $region $slack \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+  if {$worst_slack eq "" || $worst_port eq ""} {
+    error "flat timing: no $check path between registers or at a port found"
+  }
+
+  set tns 0.0
+  set port_failing 0
+  set regions [dict create "inside a bank" 0 "across a bank's edge" 0 "top only" 0]
+  foreach path [worst_paths $delay 1000000 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack >= 0} continue
+    if {[port_path $path]} {
+      incr port_failing
+      continue
+    }
+    set tns [expr {$tns + $slack}]
+    dict incr regions [path_region $path]
+  }
+  set failing [tcl::mathop::+ {*}[dict values $regions]]
+
+  puts $report "\n# $check: worst path"
+  puts $report [sta::redirect_string_begin; report_checks -path_delay $delay -format full_clock -digits 1; sta::redirect_string_end]
   lappend lines [format "FLAT %s %s %s worst %.1f ps, TNS %.1f ps, %d failing endpoints (%d inside a bank, %d across a bank's edge, %d top only)" \
     $mode $corner $check $worst_slack $tns $failing \
     [dict get $regions "inside a bank"] [dict get $regions "across a bank's edge"] [dict get $regions "top only"]]
+  lappend lines [format "FLAT %s %s %s ports worst %.1f ps, %d failing, not judged" $mode $corner $check $worst_port $port_failing]
 }
 lappend lines "FLAT $mode $corner annotation $unannotated unannotated drivers with loads ($unloaded without)"
 

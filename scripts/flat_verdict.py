@@ -3,7 +3,9 @@
 
 Reads the FLAT lines of each report written by scripts/flat_timing.tcl. Each
 report must hold a setup line, a hold line, an annotation line and a clock
-line for clk and clk_reg, for its mode and corner. Any negative slack, any
+line for clk and clk_reg, for its mode and corner. Port paths have lines of
+their own, which are shown and not judged (see flat_timing.tcl). Any negative
+slack between registers, any
 unannotated driver on a net with a load, a missing report or line, or a line
 that does not parse is a failure. Insertion delay and skew are reported, not
 judged: no target is set for them across the levels.
@@ -17,6 +19,7 @@ CHECK = re.compile(
     r"(\d+) failing endpoints \((\d+) inside a bank, (\d+) across a bank's edge, (\d+) top only\)$"
 )
 ANNOTATION = re.compile(r"^FLAT (func|shift) (SS|FF) annotation (\d+) unannotated drivers with loads \((\d+) without\)$")
+PORTS = re.compile(r"^FLAT (func|shift) (SS|FF) (setup|hold) ports worst (-?\d+\.\d) ps, (\d+) failing, not judged$")
 CLOCK = re.compile(
     r"^FLAT (func|shift) (SS|FF) clock (clk|clk_reg) insertion (-?\d+\.\d) to (-?\d+\.\d) ps, "
     r"skew (-?\d+\.\d) ps over (\d+) pins \((\d+) in the banks, (\d+) of them SRAMs\)$"
@@ -49,6 +52,13 @@ def judge(path):
             shown.append(line)
             if float(check.group(4)) < 0 or int(check.group(6)) > 0:
                 failures.append(line)
+        elif PORTS.match(line):
+            ports = PORTS.match(line)
+            if ports.group(1) != mode or ports.group(2) != corner:
+                failures.append(f"{path}: line for another run: {line}")
+                continue
+            seen.add(ports.group(3) + " ports")
+            shown.append(line)
         elif CLOCK.match(line):
             clock = CLOCK.match(line)
             if clock.group(1) != mode or clock.group(2) != corner:
@@ -66,7 +76,7 @@ def judge(path):
                 failures.append(line)
         else:
             failures.append(f"{path}: unparsed line: {line}")
-    for kind in ("setup", "hold", "annotation", "clk", "clk_reg"):
+    for kind in ("setup", "hold", "setup ports", "hold ports", "annotation", "clk", "clk_reg"):
         if kind not in seen:
             failures.append(f"{path}: no {kind} line")
     return failures, shown
