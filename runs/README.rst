@@ -107,7 +107,27 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 1,933.0 um2
+   * - `top_route_2 <top_route_2.rst>`_
+     - almonte_emt
+     - GDS, rebuilt on the frozen RTL and the 2.7 um grid
+     - +78.4 ps
+     - +42.5 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 2,127.1 um2
+   * - `top_signoff_2 <top_signoff_2.rst>`_
+     - almonte_emt
+     - whole sign-off run, SIGNOFF FAIL (ir: VDD 1.04% against 1.0%)
+     - +78.4 ps
+     - 
+     - 0
+     - +17.1 ps
+     - 0
+     - 0
+     - 2,127.1 um2
 
-`reset_sweep <reset_sweep.rst>`_ records the change of the clearing sweep that
-the four-state run called for. ``signoff.csv`` holds the bank's recorded
+`reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
+the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded
 sign-off figures.
