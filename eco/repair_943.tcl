@@ -32,6 +32,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # PARASITICS
+# The base is timed on the base sign-off run's extraction. An extraction in
+# this session would drop the router's patches from the wires that a round
+# without changes keeps.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
 proc extract {name} {
   global platform_dir
   define_process_corner -ext_model_index 0 X
@@ -41,7 +47,6 @@ proc extract {name} {
     read_spef -corner $corner $name
   }
 }
-extract $out/before.spef
 
 proc slack_line {label} {
   return [format "%s: setup slow %.1f ps, hold fast %.1f ps, hold slow %.1f ps" $label \
@@ -121,32 +126,38 @@ if {$changed > 0.04 * $base_count} {
 }
 
 # ROUTING
-# The base flow's layers and global-route adjustment
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# A round that changes no cell keeps the base wires.
+if {$changed == 0} {
+  lappend summary "no cell changed, the base wires are kept"
+  puts [lindex $summary end]
+} else {
+  # The base flow's layers and global-route adjustment
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set_routing_layers {*}$layers
-set_global_routing_layer_adjustment $adjusted $::env(ECO_GRT_ADJUSTMENT)
-pin_access
-global_route -verbose
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-set violations 0
-set drc [open $out/route_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+  set_routing_layers {*}$layers
+  set_global_routing_layer_adjustment $adjusted $::env(ECO_GRT_ADJUSTMENT)
+  pin_access
+  global_route -verbose
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  set violations 0
+  set drc [open $out/route_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
   }
-}
-close $drc
-lappend summary "router violations $violations, [dict size $touched_nets] nets on changed cells, every signal net routed again"
-puts [lindex $summary end]
-if {$violations > 0} {
-  write_db $out/eco_failed.odb
-  error "the router left $violations violations"
+  close $drc
+  lappend summary "router violations $violations, [dict size $touched_nets] nets on changed cells, every signal net routed again"
+  puts [lindex $summary end]
+  if {$violations > 0} {
+    write_db $out/eco_failed.odb
+    error "the router left $violations violations"
+  }
 }
 
 # FILL AND SUPPLIES

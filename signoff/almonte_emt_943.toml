@@ -19,10 +19,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
-# The bank's revision at 943 ps, with its own views
+# The bank's revision at 943 ps, with its own GDS and timing views. The top's
+# layout was made with the base revision's abstract, whose pins are the same;
+# the revision's abstract differs only in the lower edge of 12 obstruction
+# rectangles (0.229 against 0.277 um).
 [[macro]]
 name = "emt_bank"
-lef = "build/eco/emt_bank/views/emt_bank.lef"
+lef = "build/emt_bank/views/emt_bank.lef"
 gds = "build/eco/emt_bank/final.gds"
 lib = { slow = "build/eco/emt_bank/views/emt_bank_slow.lib", fast = "build/eco/emt_bank/views/emt_bank_fast.lib", typical = "build/eco/emt_bank/views/emt_bank_typical.lib" }
 report = "build/signoff/emt_bank_943/report.json"
