@@ -127,6 +127,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,127.1 um2
+   * - `top_eco_1 <top_eco_1.rst>`_
+     - almonte_emt, ECO revision
+     - ECO round (0 cells changed) and GDS, SIGNOFF FAIL at 943 ps (ir: VDD 1.08%)
+     - 
+     - +43.6 ps
+     - 0
+     - +17.1 ps
+     - 0
+     - 0
+     - 2,127.1 um2
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded
