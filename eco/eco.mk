@@ -22,6 +22,19 @@ eco_env = TMPDIR=/tmp FLOW_THREADS=$(FLOW_THREADS) OMP_NUM_THREADS=$(FLOW_THREAD
 eco_run = mkdir -p $(2) && ( $(eco_env) $(1) > $(2)/$(3).log 2>&1 \
   || { tail -n 30 $(2)/$(3).log; echo "ECO stage $(3) failed, log in $(2)/$(3).log"; exit 1; } )
 
+# GDS of a revision's DEF, as the base flows stream theirs: $(1) design,
+# $(2) folder, $(3) platform, $(4) LEFs for the technology file, $(5) GDS to merge
+define eco_stream
+rm -f $(2)/final.gds
+$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(3)/KLayout/asap7.lyt \
+  --output $(2)/klayout.lyt --lef-files $(4) --reference-dir $(2)
+@$(call eco_run,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+  -rd in_def=$(2)/final.def -rd in_files="$(5)" -rd seal_file="" \
+  -rd out_file=$(2)/final.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py,$(2),gds)
+test -s $(2)/final.gds
+endef
+
 .PHONY: eco eco-bank eco-top
 eco: eco-bank eco-top
 eco-bank: $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)
@@ -40,14 +53,7 @@ $(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(BANK_BUILD)
 	@cat $(ECO_BANK)/eco_943.rpt
 
 $(ECO_BANK)/final.gds: $(ECO_BANK)/final.def
-	rm -f $@
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BANK_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(ECO_BANK)/klayout.lyt --lef-files $(BANK_STREAM_LEFS) --reference-dir $(ECO_BANK)
-	@$(call eco_run,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=emt_bank \
-	  -rd in_def=$(ECO_BANK)/final.def -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_BANK)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BANK),gds)
-	test -s $@
+	$(call eco_stream,emt_bank,$(ECO_BANK),$(BANK_PLATFORM),$(BANK_STREAM_LEFS),$(BANK_CELL_GDS))
 
 # Each Liberty view in a session of its own with one corner, as for the base.
 $(ECO_BANK)/views/emt_bank_%.lib: $(ECO_BANK)/final.odb $(BANK_FLOW)/views.tcl constraints/emt_bank_views.sdc
@@ -73,11 +79,4 @@ ECO_TOP_STREAM_LEFS := $(filter-out $(TOP_BANK_LEF),$(TOP_STREAM_LEFS)) $(ECO_BA
 ECO_TOP_STREAM_GDS := $(filter-out $(TOP_BANK_GDS),$(TOP_STREAM_GDS)) $(ECO_BANK)/final.gds
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds
-	rm -f $@
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_TOP)/klayout.lyt --lef-files $(ECO_TOP_STREAM_LEFS) --reference-dir $(ECO_TOP)
-	@$(call eco_run,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=almonte_emt \
-	  -rd in_def=$(ECO_TOP)/final.def -rd in_files="$(ECO_TOP_STREAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_TOP),gds)
-	test -s $@
+	$(call eco_stream,almonte_emt,$(ECO_TOP),$(PLATFORM_DIR),$(ECO_TOP_STREAM_LEFS),$(ECO_TOP_STREAM_GDS))
