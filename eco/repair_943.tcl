@@ -1,9 +1,10 @@
 # ECO ROUND AT 943 PS
 # One repair round on a level's routed base database: setup and hold at 943 ps
-# on the database's own extraction, with a hold margin for the other level.
-# The new cells are placed with every other cell locked, and the signal nets
-# are routed again from a new global route. An incremental route of the
-# touched nets alone left 'pin not visited' breaks on untouched nets.
+# on the base sign-off run's extraction, with a hold margin for the other
+# level. The new cells are placed with every other cell locked, and where any
+# cell changed, the signal nets are routed again from a new global route. An
+# incremental route of the touched nets alone left 'pin not visited' breaks on
+# untouched nets.
 set level $::env(ECO_LEVEL)
 set base $::env(ECO_BASE)
 set out $::env(ECO_BUILD_DIR)

@@ -235,7 +235,7 @@ lappend lines "FLAT $mode $corner annotation $unannotated unannotated drivers wi
 # CLOCK ARRIVAL
 # Insertion delay and skew of each clock over the register clock pins of both
 # levels and the SRAMs' clock pins, each pin's arrival midway between early
-# and late (the sign-off helper's measure, which the constraints already use).
+# and late (the measure of /opt/signoff/sdc.tcl, which the constraints source).
 set arrivals [::clock_arrival::latencies]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   set pin [get_pins [get_full_name $cell]/clk]

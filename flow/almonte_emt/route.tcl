@@ -28,11 +28,10 @@ foreach {scene side} {slow max fast min} {
   }
 }
 
-# DETAILED ROUTE
 # M7 STRAP ENDS
 # The straps stop at the core's edge. Run out to the die's edge, the 2.7 um
-# grid and its supply pins met the scan pins on M7 along the south edge, and the router could not
-# clear the 46 shorts and spacing markers between them.
+# grid and its supply pins met the scan pins on M7 along the south edge, and
+# the router could not clear the 46 shorts and spacing markers between them.
 set core [$block getCoreArea]
 set trimmed 0
 foreach net_name {VDD VSS} {
@@ -82,6 +81,7 @@ foreach net_name {VDD VSS} {
   puts "$net_name pin shapes in the core: [llength $boxes]"
 }
 
+# DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
