@@ -148,4 +148,4 @@ It runs `make ci`: the model's and the design files' tests, the own checks' bad 
 bank's flow through global placement, `signoff run --early` on the placed bank
 and on the top's netlist (synthesized against a budget view of the placed
 bank), and the floorplan and Vt checks of the placed bank. It passed on a clean clone
-of commit ce5ad6e with an empty HOME, in about 9 minutes.
+of commit a8be882 with an empty HOME, in about 9 minutes.
