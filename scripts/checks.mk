@@ -13,6 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # FLOORPLAN AND SCAN
 CHECK_BANK_ODB ?= build/emt_bank/3_place.odb
 CHECK_TOP_ODB ?= build/almonte_emt/3_place.odb
+CHECK_FLOORPLAN_ARGS ?=
 
 # The facts are written afresh on every run, so that a database that can no
 # longer be read never leaves the last run's facts behind.
@@ -24,7 +25,7 @@ define floorplan_check
 	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/floorplan_facts.tcl \
 	  > $(CHECKS_BUILD)/$(1)_facts.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_BUILD)/$(1)_facts.log; echo "$(1) floorplan check: FAIL (facts not written, log in $(CHECKS_BUILD)/$(1)_facts.log)"; exit 1; }
-	@$(PYTHON) scripts/check_floorplan.py --level $(1) --facts $(CHECKS_BUILD)/$(1)_facts.json \
+	@$(PYTHON) scripts/check_floorplan.py --level $(1) --facts $(CHECKS_BUILD)/$(1)_facts.json $(CHECK_FLOORPLAN_ARGS) \
 	  > $(CHECKS_BUILD)/$(1)_floorplan.txt 2>&1 \
 	  || { cat $(CHECKS_BUILD)/$(1)_floorplan.txt; exit 1; }
 	@cat $(CHECKS_BUILD)/$(1)_floorplan.txt
@@ -100,12 +101,18 @@ check-cases:
 # FLAT TIMING
 # The top with the eight banks as routed netlists and each copy's parasitics,
 # from the two levels' sign-off runs, in both modes at both corners. Every
-# setup and hold slack must be at least 0. The sequential Liberty is read from
-# copies without 'when' on the clock gates' clock arcs (see flat_timing.tcl).
+# setup and hold slack, at registers, SRAM pins and ports, must be at least 0.
+# The sequential Liberty is read from copies without 'when' on the clock
+# gates' clock arcs (see flat_timing.tcl). A revision gives its own runs, SDC
+# and period, for example the ECO revision:
+#   make flat-timing FLAT_TOP=build/signoff/almonte_emt_943 FLAT_BANK=build/signoff/emt_bank_943 \
+#     FLAT_PERIOD=943 FLAT_SDC_func=eco/almonte_emt_func_943.sdc FLAT_BUILD=build/checks/flat_943
 FLAT_TOP ?= build/signoff/almonte_emt
 FLAT_BANK ?= build/signoff/emt_bank
 FLAT_BUILD ?= $(CHECKS_BUILD)/flat
 FLAT_PERIOD ?=
+FLAT_SDC_func ?= constraints/almonte_emt_func.sdc
+FLAT_SDC_shift ?= constraints/almonte_emt_shift.sdc
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -128,17 +135,23 @@ $(FLAT_BUILD)/flat_%.rpt: $(FLAT_BUILD)/seq/.done FORCE
 	@rm -f $@
 	@echo "flat timing $*"
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
-	  FLAT_SEQ_DIR=$(FLAT_BUILD)/seq FLAT_REPORT=$@.tmp FLAT_PERIOD=$(FLAT_PERIOD) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$*))) FLAT_SEQ_DIR=$(FLAT_BUILD)/seq FLAT_REPORT=$@.tmp \
+	  FLAT_PERIOD=$(FLAT_PERIOD) FLOW_HOME=$(FLOW_HOME) \
 	  timeout $(CHECK_TIMEOUT) $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 	  > $(FLAT_BUILD)/flat_$*.log 2>&1 \
 	  || { tail -n 20 $(FLAT_BUILD)/flat_$*.log; echo "FLAT FAIL ($* did not finish, log in $(FLAT_BUILD)/flat_$*.log)"; exit 1; }
 	@mv $@.tmp $@
 
-# Seen to fail: the same runs at a 700 ps clock must miss setup.
+# Seen to fail: the base constraints at a 700 ps clock must miss setup, and
+# the verdict must say so, not stop on a run that did not finish.
 flat-timing-bad:
-	@if $(MAKE) --no-print-directory flat-timing FLAT_PERIOD=700 FLAT_BUILD=$(CHECKS_BUILD)/flat_bad FLAT_RUNS=func_SS; then \
-	  echo "flat timing passed at 700 ps: the check does not fail"; exit 1; \
-	else echo "flat timing fails at 700 ps, as it must"; fi
+	@mkdir -p $(FLAT_BUILD)/bad
+	@if $(MAKE) --no-print-directory flat-timing FLAT_PERIOD=700 FLAT_SDC_func=constraints/almonte_emt_func.sdc \
+	  FLAT_BUILD=$(FLAT_BUILD)/bad FLAT_RUNS=func_SS > $(FLAT_BUILD)/bad/make.log 2>&1; then \
+	  echo "flat timing passed at 700 ps: the check does not fail"; exit 1; fi
+	@grep '^FLAT miss: .*(negative slack)$$' $(FLAT_BUILD)/bad/make.log \
+	  || { tail -n 20 $(FLAT_BUILD)/bad/make.log; echo "flat timing at 700 ps failed without a negative slack"; exit 1; }
+	@echo "flat timing fails at 700 ps, as it must"
 
 .PHONY: FORCE
 FORCE:

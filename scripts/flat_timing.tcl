@@ -1,26 +1,12 @@
 # FLAT TIMING ACROSS THE HIERARCHY
-# Times the top with the eight bank copies as their own routed netlists, each
-# copy with the bank's extracted parasitics, at one corner and in one mode.
 # The sign-off command times each level alone, the top against the bank's
-# Liberty views; this run shows what those views leave out (paths inside a
-# bank, with the top's real clock arrival at its clock pin).
-#
-# Inputs (environment):
-#   FLAT_MODE     func or shift, the top's constraints of that mode
-#   FLAT_CORNER   SS or FF
-#   FLAT_TOP      folder of the top's sign-off run (layout/final.v, parasitics/)
-#   FLAT_BANK     folder of the bank's sign-off run (the same)
-#   FLAT_SEQ_DIR  run-time copies of the sequential Liberty (see flat.mk)
-#   FLAT_REPORT   the report to write
-#   FLOW_HOME     the flow's root, for the platform's Liberty
-#   FLAT_PERIOD   optional clk period in ps (the constraints' own 980 if unset)
-#
-# The last lines of the report are FLAT lines, one for each check, and the
-# run stops with an error on any missing input or unparsed figure.
+# Liberty views. This run times the top with the eight copies as their routed
+# netlists and the bank's parasitics, at one corner and in one mode, and stops
+# with an error on any missing input or unparsed figure.
 
 source [file dirname [info script]]/../flow/common/libraries.tcl
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_BANK FLAT_SEQ_DIR FLAT_REPORT} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_BANK FLAT_SDC FLAT_SEQ_DIR FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat timing: $name is not set"
   }
@@ -36,7 +22,7 @@ set top_netlist $top_dir/layout/final.v
 set bank_netlist $bank_dir/layout/final.v
 set top_spef $top_dir/parasitics/$corner.spef
 set bank_spef $bank_dir/parasitics/$corner.spef
-set sdc constraints/almonte_emt_$mode.sdc
+set sdc $::env(FLAT_SDC)
 foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef $sdc] {
   if {![file exists $file]} { error "flat timing: $file does not exist" }
 }
@@ -82,20 +68,81 @@ foreach bank $banks {
   read_spef -path $bank $bank_spef
 }
 
+# PORT REFERENCE
+# The constraints count every port budget from the register nearest the mean
+# clock arrival (at_mean_arrival in the sign-off command's SDC library). The
+# top's own sign-off, with the banks as Liberty views, takes that mean over the
+# top's registers alone, and the budgets handed to integration mean that
+# reference. Here the library would count the banks' registers and SRAMs too
+# (16,904 clock pins against the top's 1,656), whose later arrival moves the
+# reference late and tightens every output's hold with it. So each time the
+# constraints source the library, its register list is cut back to the top's
+# own clock pins. The mean is still taken in this run, on its own clock tree,
+# and not read from the top's sign-off reports, so that a revision needs only
+# its netlists and parasitics.
+set sdc_library /opt/signoff/sdc.tcl
+
+proc top_registers_only {command code result op} {
+  if {[lindex $command end] ne $::sdc_library} return
+  if {[info procs ::clock_arrival::both_levels] ne ""} { rename ::clock_arrival::both_levels {} }
+  rename ::clock_arrival::latencies ::clock_arrival::both_levels
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [both_levels $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_bank*/* [get_full_name $pin]]} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 # CONSTRAINTS
 # The top's constraints of the mode, with the tree built. The SRAMs inside the
 # banks take the bank's own derate (their Liberty is typical only): 10% on
 # their delays and checks, as the bank's constraints set it.
 set ::clock_tree_built 1
+set period ""
 if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
-  set ::PERIOD $::env(FLAT_PERIOD)
+  set period $::env(FLAT_PERIOD)
+  set ::PERIOD $period
 }
 read_sdc $sdc
+if {[info procs ::clock_arrival::both_levels] eq ""} {
+  error "flat timing: $sdc did not source $sdc_library, so the port reference is not the top's"
+}
+set clock_period [get_property [get_clocks clk] period]
+if {$mode eq "func" && $period ne "" && abs($clock_period - $period) > 0.01} {
+  error "flat timing: $sdc sets clk to $clock_period ps, $period ps asked for"
+}
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 if {[llength $sram_cells] != 2} { error "flat timing: the SRAM views are not loaded" }
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# Reference pin of each clock, against the means over the top's registers
+# and over both levels
+set lines {}
+foreach clock {clk clk_reg} {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $chosen] != 1} { error "flat timing: [llength $chosen] reference pins for $clock" }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  set means {}
+  foreach list {latencies both_levels} {
+    set times {}
+    dict for {register corners} [dict get [::clock_arrival::$list] $clock] {
+      lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
+  }
+  # after the lists, which bring the timing up to date
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+  set arrival [expr {[lindex [dict values $arrival] 0] * 1e12}]
+  lappend lines [format "FLAT %s %s reference %s at %s, %.1f ps, mean %.1f ps over %d top registers (%.1f ps over %d in both levels)" \
+    $mode $corner $clock [get_full_name $pin] $arrival {*}$means]
+}
 
 # ANNOTATION
 # Every net with a load must carry parasitics from one of the two SPEF files.
@@ -110,7 +157,7 @@ proc has_loads {name} {
   } else {
     error "flat timing: unannotated driver $name is neither a pin nor a port"
   }
-  if {$net eq ""} {
+  if {$net in {"" NULL}} {
     return 0
   }
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -154,6 +201,8 @@ foreach name [lrange $loaded_names 0 50] {
   puts $report "#   loaded and unannotated: $name"
 }
 
+puts $report [format "# clk period %.1f ps" $clock_period]
+
 proc path_region {path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
@@ -167,76 +216,82 @@ proc path_region {path} {
   return "top only"
 }
 
-# Paths of every path group, worst first
-proc worst_paths {delay count args} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 {*}$args]
-  return [lsort -real -command {apply {{a b} {
-    expr {[get_property $a slack] < [get_property $b slack] ? -1 : [get_property $a slack] > [get_property $b slack]}
-  }}} $paths]
+# Endpoints are split by what their worst path ends at or starts from: an
+# output port, an SRAM pin, an input port, or else a register or clock gate.
+proc path_class {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    return outputs
+  } elseif {[string match fakeram* [get_property [$end instance] ref_name]]} {
+    return SRAMs
+  } elseif {[$start is_top_level_port]} {
+    return inputs
+  }
+  return registers
 }
 
-# Port paths are reported apart and not judged here. Their budgets count from
-# the mean clock arrival of the registers, which flat timing takes over the
-# banks' registers too, while the top's own sign-off takes it over the top's
-# registers as the budgets mean. Paths between registers and SRAMs, across and
-# inside the banks, are what this run adds and judges.
-proc port_path {path} {
-  expr {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]}
-}
+set classes {registers SRAMs inputs outputs}
 
-set lines {}
+# Every constrained endpoint in every path group, its worst path kept. Each
+# search frees the paths of the one before, so the list is read into plain
+# values before anything else is timed.
 foreach {check delay} {setup max hold min} {
-  # Each search frees the paths of the one before, so every list is read
-  # before the next search.
-  set worst_slack ""
-  set worst_port ""
-  set seen {}
-  foreach path [worst_paths $delay 2000] {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
     set slack [get_property $path slack]
-    if {[port_path $path]} {
-      if {$worst_port eq ""} { set worst_port $slack }
-      continue
+    if {![string is double -strict $slack]} {
+      error "flat timing: $check slack '$slack' at [get_full_name $end]"
     }
-    if {$worst_slack eq ""} { set worst_slack $slack }
-    set region [path_region $path]
-    if {$region in $seen} continue
-    lappend seen $region
-    puts $report [format "# %s: worst %s: %.1f ps, %s -> %s" $check $region $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  }
-  if {$worst_slack eq "" || $worst_port eq ""} {
-    error "flat timing: no $check path between registers or at a port found"
+    if {[dict exists $ends $end] && [lindex [dict get $ends $end] 0] <= $slack} continue
+    dict set ends $end [list $slack [path_class $path] [path_region $path] [get_property $path startpoint]]
   }
 
-  set tns 0.0
-  set port_failing 0
-  set regions [dict create "inside a bank" 0 "across a bank's edge" 0 "top only" 0]
-  foreach path [worst_paths $delay 1000000 -slack_max 0] {
-    set slack [get_property $path slack]
-    if {$slack >= 0} continue
-    if {[port_path $path]} {
-      incr port_failing
-      continue
+  foreach class $classes {
+    set count 0
+    set worst ""
+    set tns 0.0
+    set failing [dict create "inside a bank" 0 "across a bank's edge" 0 "top only" 0]
+    dict for {end facts} $ends {
+      lassign $facts slack kind region start
+      if {$kind ne $class} continue
+      incr count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_ends [list $start $end]
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        dict incr failing $region
+      }
     }
-    set tns [expr {$tns + $slack}]
-    dict incr regions [path_region $path]
+    if {$count == 0} { error "flat timing: no $check endpoint among the $class" }
+    lappend lines [format "FLAT %s %s %s %s worst %.1f ps, TNS %.1f ps, %d of %d endpoints failing (%d inside a bank, %d across a bank's edge, %d top only)" \
+      $mode $corner $check $class $worst $tns [tcl::mathop::+ {*}[dict values $failing]] $count {*}[dict values $failing]]
+    lassign $worst_ends start end
+    puts $report "\n# $check: worst path of the $class"
+    puts $report [sta::redirect_string_begin; report_checks -path_delay $delay -from $start -to $end -format full_clock -digits 1; sta::redirect_string_end]
   }
-  set failing [tcl::mathop::+ {*}[dict values $regions]]
-
-  puts $report "\n# $check: worst path"
-  puts $report [sta::redirect_string_begin; report_checks -path_delay $delay -format full_clock -digits 1; sta::redirect_string_end]
-  lappend lines [format "FLAT %s %s %s worst %.1f ps, TNS %.1f ps, %d failing endpoints (%d inside a bank, %d across a bank's edge, %d top only)" \
-    $mode $corner $check $worst_slack $tns $failing \
-    [dict get $regions "inside a bank"] [dict get $regions "across a bank's edge"] [dict get $regions "top only"]]
-  lappend lines [format "FLAT %s %s %s ports worst %.1f ps, %d failing, not judged" $mode $corner $check $worst_port $port_failing]
 }
+
+# Endpoints left out of the paths above
+set unconstrained 0
+foreach found [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  incr unconstrained [expr {[llength $found] - 1}]
+}
+set unclocked 0
+foreach found [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+  incr unclocked [expr {[llength $found] - 1}]
+}
+lappend lines "FLAT $mode $corner endpoints $unconstrained unconstrained, $unclocked register clock pins without a clock"
 lappend lines "FLAT $mode $corner annotation $unannotated unannotated drivers with loads ($unloaded without)"
 
 # CLOCK ARRIVAL
 # Insertion delay and skew of each clock over the register clock pins of both
-# levels and the SRAMs' clock pins, each pin's arrival midway between early
-# and late (the measure of /opt/signoff/sdc.tcl, which the constraints source).
-set arrivals [::clock_arrival::latencies]
+# levels (the library's own list, without the cut above) and the SRAMs' clock
+# pins, each pin's arrival midway between early and late.
+set arrivals [::clock_arrival::both_levels]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   set pin [get_pins [get_full_name $cell]/clk]
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
