@@ -1293,6 +1293,15 @@ module almonte_emt_tb;
       return emt_code::key_for_bucket(bank, 8'(bucket), random_key());
     endfunction
 
+    static function automatic bit bucket_empty(int bank, int bucket);
+      if (model.rows[bank][bucket] != '0)
+        return 1'b0;
+      for (int way = 0; way < WAYS; way++)
+        if (model.words[bank][bucket][way] != '0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     static function automatic logic [127:0] double_error(logic [127:0] word);
       int first;
       int second;
@@ -1667,6 +1676,86 @@ module almonte_emt_tb;
       traffic_stop();
       focus_percent = 0;
       settle_and_check("log entries held across key writes");
+
+      // REPAIR READ WAITS FOR A FREE SLOT
+      // A parity error in one bank, then lookups in the next eight cycles of two keys held
+      // in other buckets of that bank. The repair has its row waiting from the cycle after
+      // the first lookup's status, and must not take the digest port of any of these lookups.
+      for (bank = 0; bank < BANKS; bank++) begin
+        logic [103:0] followers [2];
+        int follower_buckets [2];
+        longint stamp;
+        do begin
+          key = random_key();
+          bucket = int'(emt_code::bucket_index(bank, key));
+        end while (!bucket_empty(bank, bucket));
+        for (int i = 0; i < 2; i++)
+          do begin
+            followers[i] = random_key();
+            follower_buckets[i] = int'(emt_code::bucket_index(bank, followers[i]));
+          end while (!bucket_empty(bank, follower_buckets[i]) || follower_buckets[i] == bucket
+                     || (i == 1 && follower_buckets[1] == follower_buckets[0]));
+        insert_entry(bank, 0, key, random_action());
+        for (int i = 0; i < 2; i++)
+          insert_entry(bank, $urandom_range(WAYS - 1), followers[i], random_action());
+        row_raw(bank, bucket, model.rows[bank][bucket] ^ (64'(1) << $urandom_range(63)));
+        stamp = cycle + 8;
+        schedule_lookup(key, stamp);
+        for (int i = 1; i <= 8; i++)
+          schedule_lookup(followers[i % 2], stamp + longint'(i));
+        settle_and_check($sformatf("repair behind lookups in bank %0d", bank));
+      end
+
+      // NEW LOG ENTRY IN THE CYCLE OF THE BEAT THAT COLLECTS THE HELD ONE
+      // Eight keys, each in way 1 of an empty bucket in every bank, with a double error in
+      // the word and a parity error in way 0 of the digest row. A lookup of one key logs the
+      // parity entry in every bank, and the repair reads the row in the next slot and logs
+      // way 1. With no traffic that slot is the beat that polls one bank, which must return
+      // the parity entry and keep the new one whole. The poll moves on by one bank in every
+      // cycle that does not follow a request, so lookups 2 modulo 8 cycles apart meet the
+      // next bank each time.
+      begin
+        logic [103:0] keys [8];
+        logic [7:0] buckets [8][BANKS];
+        longint stamp;
+        longint gap;
+        bit clash;
+        for (int i = 0; i < 8; i++) begin
+          do begin
+            keys[i] = random_key();
+            clash = 1'b0;
+            for (bank = 0; bank < BANKS; bank++) begin
+              buckets[i][bank] = emt_code::bucket_index(bank, keys[i]);
+              if (!bucket_empty(bank, int'(buckets[i][bank])))
+                clash = 1'b1;
+              for (int j = 0; j < i; j++)
+                if (buckets[j][bank] == buckets[i][bank])
+                  clash = 1'b1;
+            end
+          end while (clash);
+          word = double_error(emt_code::make_word(keys[i], random_action()));
+          set_key(word[119:16]);
+          set_register(DATA, {8'h0, word[127:120], word[15:0]});
+          for (bank = 0; bank < BANKS; bank++)
+            start_command(OP_KEY_RAW, bank, int'(buckets[i][bank]), 1);
+          end_batch("double errors in way 1");
+          set_register(ROW0, {emt_code::digest(emt_code::fingerprint(keys[i])), 16'h0001});
+          set_register(ROW1, 32'h0);
+          for (bank = 0; bank < BANKS; bank++)
+            start_command(OP_ROW_RAW, bank, int'(buckets[i][bank]), 0);
+          end_batch("parity errors in way 0");
+        end
+        settle_and_check("before the entries that meet their beat");
+
+        // no table command may run from here on, since its slots would not move the poll
+        stamp = cycle;
+        for (int i = 0; i < 8; i++) begin
+          gap = cycle + 16 - stamp - 2;
+          stamp = stamp + 2 + 8 * ((gap + 7) / 8);
+          schedule_lookup(keys[i], stamp);
+          settle_and_check($sformatf("entries that meet their beat, key %0d", i));
+        end
+      end
     endtask
 
     // CODE COLUMNS
