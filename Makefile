@@ -6,12 +6,14 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 PYTHON       ?= python3
+SIGNOFF_OUT  := build/signoff
 export FLOW_HOME PLATFORM_DIR THREADS
 
 include flow/emt_bank.mk
 include flow/almonte_emt.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/checks_eco.mk
 
 # MODEL AND VECTORS
 .PHONY: model-test vectors
@@ -45,26 +47,70 @@ early-top-synth: top-bank-budget
 	signoff run signoff/almonte_emt.toml --early $(TOP_BUILD)/synth.v --out build/signoff/early_almonte_emt -j $(THREADS)
 
 # FULL SIGN-OFF
-# Every level from a clean build to GDS, the command at each level, and the
-# project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff signoff-bank signoff-top own-checks signoff-eco
-signoff: signoff-bank signoff-top own-checks signoff-eco
+# Every level from a clean build to GDS, both revisions, the command at each
+# level and the project's own checks. It takes hours and runs outside CI, as
+# 'make -k -j3 signoff'. Each run of the command is a file target with its
+# exit code in NAME.status, so that make runs the independent branches side
+# by side: the bank's sign-off and ECO round beside the top's flow, and the
+# own checks beside the ECO revision's sign-off. A run that ends in FAIL still
+# feeds the stages that read its folder, and its verdict target fails.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/vectors/* constraints/*.sdc) design.json
 
-signoff-bank: bank-handoff
-	signoff run signoff/emt_bank.toml --out build/signoff/emt_bank -j $(THREADS)
+# $(1) configuration
+define signoff_run
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/$(1).status
+	@echo "signoff $(1)"
+	@rc=0; /usr/bin/time -f "signoff $(1) %e s, %M kB" -o $(SIGNOFF_OUT)/$(1).time \
+	  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || rc=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^  ' $(SIGNOFF_OUT)/$(1).log | tail -n 40; \
+	  echo $$rc > $(SIGNOFF_OUT)/$(1).status; test $$rc -le 1
+endef
 
-signoff-top: signoff-bank top-finish
-	signoff run signoff/almonte_emt.toml --out build/signoff/almonte_emt -j $(THREADS)
+# $(1) configuration
+define signoff_verdict
+	@test "$$(cat $(SIGNOFF_OUT)/$(1).status)" = 0 \
+	  || { echo "$(1): not signed off (signoff exit $$(cat $(SIGNOFF_OUT)/$(1).status)), log in $(SIGNOFF_OUT)/$(1).log"; exit 1; }
+endef
 
-# The ECO revision at 943 ps: the bank's round and its sign-off, then the top's.
-signoff-eco: signoff-top eco-bank
-	signoff run signoff/emt_bank_943.toml --out build/signoff/emt_bank_943 -j $(THREADS)
-	$(MAKE) eco-top
-	signoff run signoff/almonte_emt_943.toml --out build/signoff/almonte_emt_943 -j $(THREADS)
+.PHONY: signoff signoff-bank signoff-top signoff-bank-943 signoff-top-943 signoff-eco own-checks
+signoff: signoff-bank signoff-top signoff-bank-943 signoff-top-943 own-checks own-checks-eco
+signoff-eco: signoff-bank-943 signoff-top-943
 
-# Flat timing reads the netlists and parasitics of both sign-off runs, so
-# own-checks comes after them ('make -k signoff' runs it after a failed run).
-own-checks: top-finish
+$(SIGNOFF_OUT)/emt_bank.status: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) \
+  $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS)
+	$(call signoff_run,emt_bank)
+
+# The levels check reads the bank's run.
+$(SIGNOFF_OUT)/almonte_emt.status: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) \
+  $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS)
+	$(call signoff_run,almonte_emt)
+
+$(SIGNOFF_OUT)/emt_bank_943.status: $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) \
+  signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS)
+	$(call signoff_run,emt_bank_943)
+
+$(SIGNOFF_OUT)/almonte_emt_943.status: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status \
+  signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS)
+	$(call signoff_run,almonte_emt_943)
+
+signoff-bank: $(SIGNOFF_OUT)/emt_bank.status
+	$(call signoff_verdict,emt_bank)
+
+signoff-top: $(SIGNOFF_OUT)/almonte_emt.status
+	$(call signoff_verdict,almonte_emt)
+
+signoff-bank-943: $(SIGNOFF_OUT)/emt_bank_943.status
+	$(call signoff_verdict,emt_bank_943)
+
+signoff-top-943: $(SIGNOFF_OUT)/almonte_emt_943.status
+	$(call signoff_verdict,almonte_emt_943)
+
+# Flat timing reads the netlists and parasitics of both levels' runs.
+own-checks: $(BANK_PLACED) $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status $(SIGNOFF_OUT)/almonte_emt.status
 	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix fourstate scan-shift flat-timing \
 	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
 

@@ -41,12 +41,13 @@ eco-bank: $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)
 eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 
 # BANK
-# The base is timed on its sign-off run's extraction.
-ECO_BANK_SPEF := build/signoff/emt_bank/parasitics
-ECO_TOP_SPEF := build/signoff/almonte_emt/parasitics
+# The base is timed on its sign-off run's extraction, so each round waits for
+# that run (its status file).
+ECO_BANK_SPEF := $(SIGNOFF_OUT)/emt_bank/parasitics
+ECO_TOP_SPEF := $(SIGNOFF_OUT)/almonte_emt/parasitics
 
 $(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(BANK_BUILD)/final.odb eco/repair_943.tcl \
-  eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(ECO_BANK_SPEF)/SS.spef $(ECO_BANK_SPEF)/FF.spef
+  eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status
 	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) CORNERS="slow fast" \
 	  ECO_SPEF_SLOW=$(ECO_BANK_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_BANK_SPEF)/FF.spef \
 	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_BANK),repair)
@@ -67,7 +68,7 @@ $(ECO_BANK)/views/emt_bank.lef: $(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl
 # TOP
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(TOP_BUILD)/final.odb eco/repair_943.tcl \
   eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) \
-  $(ECO_TOP_SPEF)/SS.spef $(ECO_TOP_SPEF)/FF.spef
+  $(SIGNOFF_OUT)/almonte_emt.status
 	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) \
 	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef \
 	  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \

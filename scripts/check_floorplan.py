@@ -224,6 +224,10 @@ def rule_scan_chains(level, facts, targets, settings):
 # BANK RULES
 def rule_utilization(level, facts, targets, settings):
     target = targets["utilization"]
+    if settings.get("routed"):
+        return None, ("not judged on a routed database, whose tree, repair and fill cells the "
+                      "floorplan target leaves out; it is judged on the placed base, and the ECO's "
+                      "added cells are held to their own limit by the changed-cell count")
     used = facts["cells"]["area_um2"] + facts["taps"]["area_um2"] + facts["macro_area_um2"]
     core = width(facts["core"]) * height(facts["core"])
     percent = 100.0 * used / core
@@ -231,13 +235,21 @@ def rule_utilization(level, facts, targets, settings):
     return ok, f"{percent:.2f}% ({used:.0f} of {core:.0f} um2), target {target['target_pct']:g} +-{target['tolerance_pct']:g}"
 
 
+# The bank is portrait and judged as height over width, the top is
+# landscape and judged as width over height.
 def aspect_rule(name, box_key):
     def rule(level, facts, targets, settings):
         box = facts[box_key]
-        aspect = height(box) / width(box)
         target = targets[name]
+        ratio = target.get("ratio", "height/width")
+        if ratio == "height/width":
+            aspect = height(box) / width(box)
+        elif ratio == "width/height":
+            aspect = width(box) / height(box)
+        else:
+            raise Unreadable(f"{name}: unknown ratio {ratio!r}")
         ok = abs(aspect - target["target"]) <= target["tolerance"]
-        return ok, f"{width(box):.3f} x {height(box):.3f} um, height/width {aspect:.3f}, target {target['target']:g} +-{target['tolerance']:g}"
+        return ok, f"{width(box):.3f} x {height(box):.3f} um, {ratio} {aspect:.3f}, target {target['target']:g} +-{target['tolerance']:g}"
     return rule
 
 
@@ -441,12 +453,6 @@ def rule_bank_chains(level, facts, targets, settings):
     return not faults, f"{mapped} of {target['bank_chains']} bank chains on chain 4*b + c" + (": " + "; ".join(faults[:3]) if faults else "")
 
 
-def report_die_aspect(level, facts, targets, settings):
-    die = facts["die"]
-    return None, (f"{width(die):.3f} x {height(die):.3f} um, {width(die) / height(die):.2f}:1 "
-                  f"(plan about {targets['die_aspect']['plan']:g}:1)")
-
-
 RULES = {
     "emt_bank": [
         ("design", rule_design),
@@ -478,7 +484,7 @@ RULES = {
         ("scan_chains", rule_scan_chains),
         ("bank_chains", rule_bank_chains),
         ("taps", rule_taps),
-        ("die_aspect", report_die_aspect),
+        ("die_aspect", aspect_rule("die_aspect", "die")),
     ],
 }
 
@@ -489,6 +495,7 @@ def main():
     parser.add_argument("--facts", required=True, help="JSON written by scripts/floorplan_facts.tcl")
     parser.add_argument("--targets", default=str(ROOT / "scripts/floorplan_targets.json"))
     parser.add_argument("--settings", help="JSON of flow settings to use instead of reading the flow")
+    parser.add_argument("--routed", action="store_true", help="the database is routed (an ECO revision)")
     args = parser.parse_args()
 
     try:
@@ -498,6 +505,7 @@ def main():
             settings = json.loads(Path(args.settings).read_text())
         else:
             settings = flow_settings(args.level, targets)
+        settings["routed"] = args.routed
     except (OSError, ValueError, KeyError) as error:
         print(f"{args.level:12s} {'inputs':18s} cannot read: {error}  FAIL")
         print(f"{args.level} floorplan check: FAIL (inputs unreadable)")
