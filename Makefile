@@ -9,6 +9,17 @@ PYTHON       ?= python3
 SIGNOFF_OUT  := build/signoff
 export FLOW_HOME PLATFORM_DIR THREADS
 
+# CONTENT SIGNATURES
+# A checkout gives every file a new date, so each stage depends on a signature
+# of its inputs' content and its settings, which is rewritten only when they
+# change: $(call signed,target,inputs,settings) names that file.
+signed = $(eval $(call signed_rule,$(1),$(2),$(3)))$(1).sig
+define signed_rule
+$(1).sig: $(2) FORCE
+	@mkdir -p $$(@D) && printf '%s\n' '$(subst ','\'',$(3))' > $(1).settings
+	@scripts/signature.sh $$@ $(1).settings $(2)
+endef
+
 include flow/emt_bank.mk
 include flow/almonte_emt.mk
 include scripts/checks.mk
@@ -80,21 +91,17 @@ endef
 signoff: signoff-bank signoff-top signoff-bank-943 signoff-top-943 own-checks own-checks-eco
 signoff-eco: signoff-bank-943 signoff-top-943
 
-$(SIGNOFF_OUT)/emt_bank.status: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) \
-  $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS)
+$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 	$(call signoff_run,emt_bank)
 
 # The levels check reads the bank's run.
-$(SIGNOFF_OUT)/almonte_emt.status: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) \
-  $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS)
+$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 	$(call signoff_run,almonte_emt)
 
-$(SIGNOFF_OUT)/emt_bank_943.status: $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) \
-  signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS)
+$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 	$(call signoff_run,emt_bank_943)
 
-$(SIGNOFF_OUT)/almonte_emt_943.status: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status \
-  signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS)
+$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 	$(call signoff_run,almonte_emt_943)
 
 signoff-bank: $(SIGNOFF_OUT)/emt_bank.status

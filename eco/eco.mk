@@ -15,7 +15,8 @@ ECO_BANK_VIEWS := $(ECO_BANK)/views/emt_bank.lef $(foreach corner,slow fast typi
 
 ECO_GRT_ADJUSTMENT ?= 0.25
 
-eco_env = TMPDIR=/tmp FLOW_THREADS=$(FLOW_THREADS) OMP_NUM_THREADS=$(FLOW_THREADS) \
+ECO_FLOW_THREADS ?= 8
+eco_env = TMPDIR=/tmp FLOW_THREADS=$(ECO_FLOW_THREADS) OMP_NUM_THREADS=$(ECO_FLOW_THREADS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT)
 
 # $(1) command, $(2) folder, $(3) log name
@@ -46,14 +47,13 @@ eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 ECO_BANK_SPEF := $(SIGNOFF_OUT)/emt_bank/parasitics
 ECO_TOP_SPEF := $(SIGNOFF_OUT)/almonte_emt/parasitics
 
-$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(BANK_BUILD)/final.odb eco/repair_943.tcl \
-  eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status
+$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(call signed,$(ECO_BANK)/final.odb,$(BANK_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status,$(eco_env))
 	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) CORNERS="slow fast" \
 	  ECO_SPEF_SLOW=$(ECO_BANK_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_BANK_SPEF)/FF.spef \
 	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_BANK),repair)
 	@cat $(ECO_BANK)/eco_943.rpt
 
-$(ECO_BANK)/final.gds: $(ECO_BANK)/final.def
+$(ECO_BANK)/final.gds: $(call signed,$(ECO_BANK)/final.gds,$(ECO_BANK)/final.def,$(eco_env))
 	$(call eco_stream,emt_bank,$(ECO_BANK),$(BANK_PLATFORM),$(BANK_STREAM_LEFS),$(BANK_CELL_GDS))
 
 # Each Liberty view in a session of its own with one corner, as for the base.
@@ -61,14 +61,12 @@ $(ECO_BANK)/views/emt_bank_%.lib: $(ECO_BANK)/final.odb $(BANK_FLOW)/views.tcl c
 	@mkdir -p $(ECO_BANK)/views
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) CORNERS=$* $(OPENROAD) -no_init -exit $(BANK_FLOW)/views.tcl,$(ECO_BANK),view_$*)
 
-$(ECO_BANK)/views/emt_bank.lef: $(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl
+$(ECO_BANK)/views/emt_bank.lef: $(call signed,$(ECO_BANK)/views/emt_bank.lef,$(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl,$(eco_env))
 	@mkdir -p $(ECO_BANK)/views
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) $(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,$(ECO_BANK),view_lef)
 
 # TOP
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(TOP_BUILD)/final.odb eco/repair_943.tcl \
-  eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) \
-  $(SIGNOFF_OUT)/almonte_emt.status
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_env))
 	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) \
 	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef \
 	  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
@@ -79,5 +77,5 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(TOP_BUILD)/fin
 ECO_TOP_STREAM_LEFS := $(filter-out $(TOP_BANK_LEF),$(TOP_STREAM_LEFS)) $(ECO_BANK)/views/emt_bank.lef
 ECO_TOP_STREAM_GDS := $(filter-out $(TOP_BANK_GDS),$(TOP_STREAM_GDS)) $(ECO_BANK)/final.gds
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds
+$(ECO_TOP)/final.gds: $(call signed,$(ECO_TOP)/final.gds,$(ECO_TOP)/final.def $(ECO_BANK)/final.gds,$(eco_env))
 	$(call eco_stream,almonte_emt,$(ECO_TOP),$(PLATFORM_DIR),$(ECO_TOP_STREAM_LEFS),$(ECO_TOP_STREAM_GDS))

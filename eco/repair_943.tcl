@@ -19,6 +19,7 @@ if {$level eq "emt_bank"} {
 } else {
   error "unknown level $level"
 }
+source flow/common/steps.tcl
 read_db $base/final.odb
 set block [ord::get_db_block]
 
@@ -162,32 +163,13 @@ if {$changed == 0} {
 }
 
 # FILL AND SUPPLIES
-set fillers {}
-foreach vt $vt_list {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
+place_fillers
 global_connect
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} connected] || !$connected} {
-    error "the $net grid is not connected"
-  }
-}
+check_supplies
 
 # DATABASE, DEF AND NETLIST
 # Written before the last extraction, which drops the router's patches.
-write_db $out/final.odb
-write_def $out/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out/final.v
+write_final $out
 
 # RESULT
 extract $out/after.spef

@@ -4,11 +4,14 @@ TOP_BANK_LEF ?= $(BANK_BUILD)/views/emt_bank.lef
 TOP_BANK_LIB ?= $(BANK_BUILD)/views/emt_bank_slow.lib
 TOP_SYNTH_DELAY_PS ?= 700
 TOP_FLOW_PERIOD ?= 943
-# At 0.80 the registers crowded the west strip at the spine's mouth, and the
-# trial route overflowed there by 5,123 once they were all kept west. At
-# 0.60 it routed with no overflow and placed slack rose from 0 to 64 ps.
-TOP_PLACE_DENSITY ?= 0.60
-TOP_GPL_TIMING_DRIVEN ?= 0
+# In the 170 um strip of the 2:1 outline the wirelength-driven placement spread
+# the fingerprint's wildcard compare between the hash and the command registers
+# (cmd_fp[0] at -192 ps placed), and the timing-driven one met 943 ps by 8 ps.
+# At a density of 0.60 the register side packed into a cluster that the
+# trial route after the tree overflowed by 12,000 at its north edge; at 0.40
+# it spread, the second pass ran, and the placed slack at 943 ps rose to 32 ps.
+TOP_PLACE_DENSITY ?= 0.40
+TOP_GPL_TIMING_DRIVEN ?= 1
 TOP_BANK_FAST_LIB ?= $(BANK_BUILD)/views/emt_bank_fast.lib
 TOP_BANK_GDS ?= $(BANK_BUILD)/final.gds
 
@@ -25,13 +28,16 @@ TOP_HOLD_MARGIN ?= 20
 # ROUTING
 TOP_GRT_ADJUSTMENT ?= 0.25
 TOP_ROUTE_START_SLACK ?= 20
+# Top layer of the detailed route. The tree and global route stages name M7
+# in their own scripts.
+TOP_MAX_ROUTING_LAYER ?= M7
 
 # FINISH
 TOP_CELL_VTS ?= L R SL
 KLAYOUT ?= klayout
 
 TOP_SIGNOFF ?= signoff/almonte_emt.toml
-FLOW_THREADS ?= 4
+TOP_FLOW_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -43,11 +49,11 @@ TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_EARLY_INPUT := $(TOP_BUILD)/3_place.odb
 
-# Yosys's ABC hangs on a long TMPDIR, and every tool is held to FLOW_THREADS.
+# Yosys's ABC hangs on a long TMPDIR, and every tool is held to TOP_FLOW_THREADS.
 top_env = TMPDIR=/tmp TOP_BUILD=$(TOP_BUILD) TOP_RTL="$(TOP_RTL)" \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
   SYNTH_DELAY_PS=$(TOP_SYNTH_DELAY_PS) FLOW_PERIOD=$(TOP_FLOW_PERIOD) \
-  PLACE_DENSITY=$(TOP_PLACE_DENSITY) GPL_TIMING_DRIVEN=$(TOP_GPL_TIMING_DRIVEN) FLOW_THREADS=$(FLOW_THREADS) OMP_NUM_THREADS=$(FLOW_THREADS) \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) GPL_TIMING_DRIVEN=$(TOP_GPL_TIMING_DRIVEN) FLOW_THREADS=$(TOP_FLOW_THREADS) OMP_NUM_THREADS=$(TOP_FLOW_THREADS) \
   BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) CTS_MAX_DELAY_STAGES=$(TOP_CTS_MAX_DELAY_STAGES) \
   CTS_LEAF_SPAN=$(TOP_CTS_LEAF_SPAN) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
@@ -73,7 +79,7 @@ top_budget = $(call top_run,env BUDGET_DIR=$(TOP_BANK_BUDGET) BUDGET_PERIOD=$(TO
 top-bank-budget: $(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank.lib \
   $(TOP_BANK_BUDGET)/emt_bank_fast.lib $(TOP_BANK_BUDGET)/emt_bank_typical.lib
 
-$(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank_slow.lib &: $(TOP_BUDGET_DEPS)
+$(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank_slow.lib &: $(call signed,$(TOP_BANK_BUDGET)/emt_bank.lef,$(TOP_BUDGET_DEPS),$(top_env))
 	@$(call top_budget,slow)
 
 $(TOP_BANK_BUDGET)/emt_bank_fast.lib $(TOP_BANK_BUDGET)/emt_bank_typical.lib: $(TOP_BANK_BUDGET)/emt_bank_%.lib: $(TOP_BUDGET_DEPS)
@@ -93,31 +99,31 @@ top-report: $(TOP_BUILD)/timing_980.rpt $(TOP_BUILD)/timing_943.rpt
 top-congestion: $(TOP_BUILD)/spine_load.rpt
 top-image: $(TOP_BUILD)/almonte_emt_place.png
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FLOW)/synth.tcl flow/common/libraries.tcl $(TOP_BANK_LIB)
+$(TOP_BUILD)/synth.v: $(call signed,$(TOP_BUILD)/synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl flow/common/libraries.tcl $(TOP_BANK_LIB),$(top_env))
 	@mkdir -p $(TOP_BUILD)
 	@$(call top_run,$(YOSYS) -c $(TOP_FLOW)/synth.tcl,1_synth)
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP_BUILD)/2_1_floorplan.odb: $(call signed,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,2_1_floorplan)
 
-$(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_2_scan.odb: $(call signed,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(TOP_COMMON),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/scan.tcl,2_2_scan)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_floorplan.odb: $(call signed,$(TOP_BUILD)/2_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl,2_3_pdn)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_COMMON) $(TOP_SDC)
+$(TOP_BUILD)/3_place.odb: $(call signed,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_COMMON) $(TOP_SDC),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/place.tcl,3_place)
 
 $(TOP_BUILD)/timing_%.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/report.tcl $(TOP_SDC)
 	@$(call top_run,env REPORT_PERIOD=$* $(OPENROAD) -no_init -exit $(TOP_FLOW)/report.tcl,report_$*)
 
-$(TOP_BUILD)/spine_load.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl
+$(TOP_BUILD)/spine_load.rpt: $(call signed,$(TOP_BUILD)/spine_load.rpt,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl,$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/congestion.tcl,congestion)
 
 # The GUI writes no image from a window smaller than the layout, hence the
 # large virtual screen.
-$(TOP_BUILD)/almonte_emt_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl
+$(TOP_BUILD)/almonte_emt_place.png: $(call signed,$(TOP_BUILD)/almonte_emt_place.png,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl,$(top_env))
 	@$(call top_run,xvfb-run -a -s "-screen 0 1600x1600x24" $(OPENROAD) -no_init -gui $(TOP_FLOW)/image.tcl,image)
 	test -s $@
 
@@ -134,21 +140,26 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/almonte_emt_route.png
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACK)
+$(TOP_BUILD)/4_1_cts.odb: $(call signed,$(TOP_BUILD)/4_1_cts.odb,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACK),$(top_env))
 	@mkdir -p $(TOP_REPORTS)
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/cts.tcl,4_1_cts)
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_BACK)
+$(TOP_BUILD)/4_cts.odb: $(call signed,$(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_BACK),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/cts_repair.tcl,4_2_cts_repair)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_BACK)
+$(TOP_BUILD)/5_1_grt.odb: $(call signed,$(TOP_BUILD)/5_1_grt.odb,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_BACK),$(top_env))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/grt.tcl,5_1_grt)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_BACK)
-	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/route.tcl,5_2_route)
+# Route, finish and the stage reports run the scripts that the bank shares,
+# given the level and its folder.
+top_level = FLOW_LEVEL=almonte_emt FLOW_BUILD=$(TOP_BUILD)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/finish.tcl flow/common/libraries.tcl
-	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/finish.tcl,6_finish)
+$(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/steps.tcl $(TOP_BACK),$(top_env))
+	@$(call top_run,env $(top_level) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(top_env))
+	@$(call top_run,env $(top_level) $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from
@@ -160,7 +171,7 @@ TOP_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BANK_LEF)
 TOP_STREAM_GDS := $(foreach vt,$(TOP_CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BANK_GDS)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS)
+$(TOP_BUILD)/final.gds: $(call signed,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(TOP_BANK_GDS),$(top_env))
 	rm -f $@
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_BUILD)
@@ -170,7 +181,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS)
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	test -s $@
 
-$(TOP_BUILD)/almonte_emt_route.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/route_image.tcl
+$(TOP_BUILD)/almonte_emt_route.png: $(call signed,$(TOP_BUILD)/almonte_emt_route.png,$(TOP_BUILD)/final.odb $(TOP_FLOW)/route_image.tcl,$(top_env))
 	rm -f $@
 	@$(call top_run,xvfb-run -a -s "-screen 0 1600x1600x24" $(OPENROAD) -no_init -gui $(TOP_FLOW)/route_image.tcl,route_image)
 	test -s $@
@@ -183,8 +194,9 @@ TOP_STAGE_REPORTS := $(foreach stage,$(TOP_STAGES),$(foreach period,980 943,$(TO
 top-stage-reports: $(TOP_STAGE_REPORTS)
 
 define top_stage_report
-$(TOP_REPORTS)/$(1)_%.rpt: $(TOP_BUILD)/$(1).odb $(TOP_FLOW)/stage_report.tcl $(TOP_BACK)
-	@$$(call top_run,env REPORT_STAGE=$(1) REPORT_PERIOD=$$* $$(OPENROAD) -no_init -exit $$(TOP_FLOW)/stage_report.tcl,report_$(1)_$$*)
+$(TOP_REPORTS)/$(1)_%.rpt: $(TOP_BUILD)/$(1).odb flow/common/stage_report.tcl flow/common/steps.tcl $(TOP_BACK)
+	@$$(call top_run,env $$(top_level) REPORT_STAGE=$(1) REPORT_PERIOD=$$* \
+	  $$(OPENROAD) -no_init -exit flow/common/stage_report.tcl,report_$(1)_$$*)
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_report,$(stage))))
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/read_design.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/steps.tcl
 
 set out_dir $::env(BANK_BUILD)
 read_db $out_dir/2_floorplan.odb
@@ -52,23 +53,7 @@ set_case_analysis 0 [get_ports scan_en]
 if {![check_setup -verbose]} {
   error "unconstrained endpoints or ports, see above"
 }
-set open_supply 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      incr open_supply
-    }
-  }
-}
-if {$open_supply > 0} {
-  error "$open_supply supply pins are not connected"
-}
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} connected] || !$connected} {
-    error "the $net grid is not connected"
-  }
-}
+check_supplies
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

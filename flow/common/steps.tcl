@@ -1,0 +1,66 @@
+# CONSTRAINTS
+# The level's functional constraints at a period, read with the tree built.
+# A warning here means a name that matches nothing, which stops the stage.
+proc read_functional_constraints {level period} {
+  set ::PERIOD $period
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  read_sdc constraints/${level}_func.sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[string match -nocase *warning* $messages] || [string match -nocase *error* $messages]} {
+    error "the functional constraints do not read cleanly"
+  }
+}
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the router's wires. Every flavour is offered, so that each gap
+# can keep to the Vt implant of its neighbours.
+proc place_fillers {} {
+  global vt_list
+  set fillers {}
+  foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+}
+
+# SUPPLIES
+# Every supply pin on its net and both grids whole, after global_connect.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open_supply {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_supply] > 0} {
+    error "[llength $open_supply] supply pins are not connected, first [lindex $open_supply 0]"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} connected] || !$connected} {
+      error "the $net grid is not connected"
+    }
+  }
+}
+
+# DATABASE, DEF AND NETLIST
+# The netlist leaves out taps and fillers, which have no signal pins.
+proc write_final {dir} {
+  write_db $dir/final.odb
+  write_def $dir/final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $dir/final.v
+}
