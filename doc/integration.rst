@@ -175,21 +175,18 @@ lengths are to be filled from the scan insertion of each level.
 Floorplan
 ---------
 
-The die is about 545 x 342 um, with the eight banks in two rows of four and a
-12 um spine between them. The lookup pins are on the west edge at the spine's
-height, and every other pin is on the south edge. The block routes on M1 to M7
-and its power grid ends in M7 straps, a VDD and VSS pair every 2.7 um, so the
-chip's grid connects from the layers above M7. Sign-off feeds the M7 straps where
-M8 straps every 21.6 um would cross them.
+The die is 633.96 x 316.98 um (2:1, 200,950 um2), the outline of the chip's slot,
+with the eight banks in two rows of four and a 12 um spine between them. The west
+169 um of the die hold the top's logic. The lookup pins are on the west edge at
+the spine's height (y 151.5 to 165.6 um), and every other pin is on the south
+edge, the register port, clocks, resets and test pins under the west strip and
+the bank chains' scan pins under their banks. The block routes on M1 to M7 and
+its power grid ends in M7 straps, a VDD and VSS pair every 2.7 um, so the chip's
+grid connects from the layers above M7. Sign-off feeds the M7 straps where M8
+straps every 21.6 um would cross them.
 
 A keep-out of 25 x 25 um at the north-east corner is left free of cells and of
 every routing layer from M1 to M7 for the chip's process and thermal monitor.
-
-The outline is about 1.6:1, not the 2:1 that was asked for. Eight banks of 1.5:1
-at 54% utilization with 12 um channels give this compact outline, and a 2:1 die
-of the same height would carry about 46,000 um2 of empty area, 1.5 mm2 over the
-chip's 32 tables. For the chip team the cost of the deviation is a slot about
-65 um narrower and 37 um taller than a 2:1 outline of the same area.
 
 The block's static IR drop limit of 3% per rail is measured from its own supply
 pins (2.0% inside the banks and 1.0% in the top's grid). The drop in the chip's

@@ -138,6 +138,19 @@ Scan chains 0 to 31 run through the banks (chain ``4*b + c`` is chain ``c`` of b
 ``b``), chains 32 to 34 through the top's ``clk`` registers and chain 35 through the
 ``clk_reg`` registers. In function ``test_mode`` and ``scan_en`` are 0.
 
+In this revision ``test_mode`` has no load. It is kept as a port of the interface
+for the chip's test controller, and holding it at 0 or 1 changes nothing.
+``scan_en`` selects the scan path of every scan flop and opens every clock gate
+through its test enable. It does not reach the SRAMs. During shift and capture
+the SRAMs' enable, write, address and data inputs follow whatever the chains
+hold, so any word of the digest and key SRAMs can be read or written with
+arbitrary data. After a scan test the table content is therefore undefined, and
+the chip's test sequence must assert ``rst_n`` for at least 16 ``clk`` cycles
+before the block is used again. The clearing sweep that follows writes the zero
+word into every key word and zero into every digest row (see Main reset), and
+only requests from cycle 300 on are sure to get their result. The register
+port's state is cleared the same way by ``rst_reg_n``.
+
 Lookup
 ------
 

@@ -75,6 +75,16 @@ The number of ways is the parameter ``WAYS``. We plan 4, and 3 is accepted if th
 first synthesis is far above the cell estimate. Every figure in this plan is for
 ``WAYS`` = 4.
 
+The first estimate was about 24,000 cells a bank and 207,000 in all. The first
+synthesis at ``WAYS`` = 4 gave 9,515 cells a bank and 10,657 at the top, because
+the bank's datapath (four Hsiao decoders, four key compares and the rebuild's
+fingerprints) is about half the logic that the estimate assumed. The tree, scan
+and repair bring a routed bank to about 11,800 cells. We therefore plan about
+12,000 cells a bank and 15,000 at the top, or about 110,000 in all. The
+specification's cell limits (24,000 a bank, twice the planned size, and 30,000 at
+the top) are ceilings for the size check, not targets, and nothing is added to
+reach them.
+
 Lookup path
 -----------
 
@@ -347,7 +357,7 @@ fills the part of the bank between them and the pins.
    * - Macros
      -
      - 6,320
-   * - Standard cells and taps, about 24,000 cells (estimate)
+   * - Standard cells and taps (first estimate of 24,000 cells, see Units)
      -
      - 3,200
    * - Core at 54%
@@ -377,14 +387,22 @@ is placed R0 and the north row MX, so every bank's pins face the spine. Column
 the merge chain follows the bank priority from east to west. The columns are
 12 um apart and the spine is 12 um high, which meets the owner's channel limit.
 
-A west strip of about 40 um holds the hash unit, the last stage of the merge, the
-tag delay line, the registers, the counters and the error log. The lookup pins
-are on the west edge at the spine's height. The register port bridge sits at the
-south end of the strip, under the register pins on the south edge. An east strip
-of 27 um holds the 25 x 25 um keep-out at the north-east corner, which blocks
-placement and every routing layer from M1 to M7. Layers are M1 to M7, with M7
-straps crossing the banks' M6 supply pins. Scan wires cross the spine upright and
-run over the banks on M7 to the south edge.
+The outline is the chip's slot, a rectangle of 2:1. Its height follows from the
+two bank rows and the spine, and the width is twice the height. The four columns
+and the east strip take a fixed width, so the west strip takes the rest, about
+170 um. It holds the top's logic in zones along the data flow:
+
+- The lookup pins are on the west edge at the spine's height, with the lookup
+  input and output registers beside them.
+- The hash, the slot scheduler and the tag delay line are placed east of them,
+  and the command registers sit at the spine's mouth.
+- The register port, the bridge, the registers, the counters and the error log
+  sit at the south end of the strip, by the register pins on the south edge.
+
+An east strip of 27 um holds the 25 x 25 um keep-out at the north-east corner,
+which blocks placement and every routing layer from M1 to M7. Layers are M1 to
+M7, with M7 straps crossing the banks' M6 supply pins. Scan wires cross the spine
+upright and run over the banks on M7 to the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -392,23 +410,23 @@ run over the banks on M7 to the south edge.
 
    * - Item
      - Size
-   * - Width: 40 + 4 x 109 + 3 x 12 + 27
-     - 539 um
-   * - Height: 2 x 163 + 12
-     - 338 um
-   * - Die, with a few microns at each edge for pins and boundary
-     - about 545 x 342 um
-   * - Aspect
-     - about 1.6:1
+   * - Height: margin, 2 x 150.66 um banks on rows, 11.88 um spine, margin
+     - 317.0 um
+   * - Width: 2 x 317.0 um
+     - 634.0 um
+   * - Four columns: 4 x 100.5 + 3 x 11.8 um
+     - 437.3 um
+   * - East strip
+     - 27 um
+   * - West strip: the rest
+     - about 169 um
+   * - Die
+     - 634.0 x 317.0 um, 200,950 um2
 
-The owner asked for a top of about 2:1. Eight portrait banks at 54% with 12 um
-channels cannot make 2:1 without empty area. At a core height of 338 um, 2:1
-needs a width of 676 um, so about 137 x 338 um, or 46,000 um2, would be empty.
-That is about a quarter of the compact die, and 1.5 mm2 over the 32 tables of the
-chip. Landscape banks give 755 x 230 um (about 3.3:1) and a longer spine. We keep
-the compact portrait plan as the one nearest to 2:1. For the integrator this
-means a block about 65 um narrower and 37 um taller than a 2:1 outline of the same
-area, with the lookup pins at mid-height of the west edge.
+The top's logic takes about 2,100 um2, so most of the west strip is filler. We
+accept that area because the outline is given by the slot. The zones keep the
+registers of each function together and the command registers close to the
+spine, so that the wider strip does not lengthen the command and result paths.
 
 Spine
 ~~~~~
@@ -542,6 +560,58 @@ connects it.
 
 The standard-cell power comes from the activity of the sustained workload run
 (``+test=workload``) and is to be filled in from the sign-off IR analysis.
+
+West strip grid
+~~~~~~~~~~~~~~~
+
+The banks draw their current through the M7 straps straight into their M6 pins.
+The top's own cells draw theirs through rails of 18 nm on M1 and M2, which is
+where the top's drop builds up. At the spine's mouth the first top placed about
+150 uW in 5 x 10 um of the strip (3 uW/um2, 4.3 uA/um2 at 0.7 V), and the sign-off
+analysis read 7.3 mV (1.04%) there on the 10.8 um grid. We size the strip's grid
+from that current density q, with the sheet resistances of the sign-off
+extraction (M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm a square).
+
+Each layer carries the current of its own pitch over half the distance to the
+next layer's strap, so a uniform load gives a drop of j r L^2 / 8 on each, where j
+is the current per um of the wire, r its resistance per um and L the distance
+between its feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layer
+     - Feeds
+     - 10.8 um M5 and M6
+     - 5.4 um M5 and M6
+   * - Rails, M1 and M2 in parallel (27.9 ohm/um)
+     - M5 straps
+     - 0.94 mV
+     - 0.23 mV
+   * - M5, 0.12 um (3.86 ohm/um)
+     - M6 straps
+     - 2.61 mV
+     - 0.33 mV
+   * - M6, 0.288 um (1.32 ohm/um)
+     - M7 straps, 2.7 um
+     - 0.06 mV
+     - 0.03 mV
+   * - M7, 0.544 um (0.74 ohm/um)
+     - feed points, 21.6 um
+     - 0.50 mV
+     - 0.50 mV
+   * - Sum, without the vias
+     -
+     - 4.1 mV
+     - 1.1 mV
+
+The M5 straps between the M6 straps carry most of it, and halving both pitches
+cuts the sum by a factor of four. The west strip therefore gets M5 and M6 straps
+every 5.4 um (a copy of each stripe of the core grid half a pitch away, with its
+vias), while the spine and the channels keep 10.8 um, since they carry the
+spine's buses and few cells. The zones of the wider strip also spread the cells,
+which lowers q at the mouth.
 
 Vt mix
 ------

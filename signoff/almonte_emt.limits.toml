@@ -53,3 +53,7 @@ min = 15.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 203000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 24000
 
 [[timing.clock]]
 name = "clk"
@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 5.0
 macro_mw.fakeram_256x128 = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 15300

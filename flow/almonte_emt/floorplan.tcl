@@ -28,11 +28,14 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # OUTLINE
 # Macro origins sit on a 0.432 um grid, the common multiple of the site width
 # and the M5 pitch, so every copy of the bank sees its pins on track.
+# The height follows from the two bank rows and the spine. The width is twice
+# the height, the outline of the chip's slot, and the west strip takes what
+# the four columns and the east strip leave.
 set site_width 0.054
 set row_height 0.27
 set macro_grid 0.432
 set channel_limit 12.0
-set west_strip 40.0
+set aspect 2.0
 set east_strip 27.0
 set margin [expr {7 * $row_height}]
 
@@ -47,15 +50,16 @@ set column_pitch [snap_down [expr {$bank_width + $channel_limit}] $macro_grid]
 set channel [expr {$column_pitch - $bank_width}]
 set bank_rows [snap_up $bank_height $row_height]
 set spine [expr {[snap_down [expr {$channel_limit - ($bank_rows - $bank_height)}] $row_height]}]
-set first_column [snap_up $west_strip $macro_grid]
 set south_y $margin
 set north_y [expr {$south_y + $bank_rows + $spine}]
 set spine_bottom [expr {$south_y + $bank_height}]
 set spine_top $north_y
-set last_column_right [expr {$first_column + 3 * $column_pitch + $bank_width}]
-set die_width [snap_up [expr {$last_column_right + $east_strip}] $site_width]
 set core_top [expr {$north_y + $bank_rows}]
 set die_height [expr {$core_top + $margin}]
+set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+set columns_width [expr {3 * $column_pitch + $bank_width}]
+set first_column [snap_down [expr {$die_width - $east_strip - $columns_width}] $macro_grid]
+set last_column_right [expr {$first_column + $columns_width}]
 set core_left [expr {20 * $site_width}]
 set core_right [expr {$die_width - 20 * $site_width}]
 
@@ -63,8 +67,8 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $margin $core_right $core_top]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-puts [format "die %.3f x %.3f um, bank %.3f x %.3f um, channel %.3f um, spine %.3f um" \
-  $die_width $die_height $bank_width $bank_height $channel $spine]
+puts [format "die %.3f x %.3f um (%.3f:1), west strip %.3f um, bank %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $first_column $bank_width $bank_height $channel $spine]
 
 # BANKS
 # Column c holds bank 2c in the south row and bank 2c+1 above the spine,

@@ -65,6 +65,104 @@ define_pdn_grid -name bank -macro -cells emt_bank -voltage_domains CORE \
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
+
+# WEST STRIP
+# The strip's logic draws its current from rails 18 nm wide, and the spine's
+# mouth dropped 7.3 mV (1.04%) at 10.8 um straps, most of it along M5 between
+# the M6 straps. Each M5 and M6 strap of the strip gets a copy half a pitch
+# away, with its vias, which halves the current of each strap and the length
+# that it carries it.
+set strip_right 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "emt_bank"} {
+    set strip_right [expr {min($strip_right, [[$inst getBBox] xMin] - round(1.08 * $dbu))}]
+  }
+}
+set half_pitch [expr {round($m6_pitch / 2.0 * $dbu)}]
+
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $via]
+}
+
+proc copy_box {swire box dx dy {x_limit {}}} {
+  if {[$box isVia]} {
+    lassign [$box getViaXY] x y
+    odb::dbSBox_create $swire [lindex [via_layers $box] 2] [expr {$x + $dx}] [expr {$y + $dy}] [$box getWireShapeType]
+  } else {
+    set right [$box xMax]
+    if {$x_limit ne ""} {
+      set right [expr {min($right, $x_limit)}]
+    }
+    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+      [expr {$right + $dx}] [expr {[$box yMax] + $dy}] [$box getWireShapeType]
+  }
+}
+
+proc strip_boxes {net strip_right} {
+  set boxes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMin] < $strip_right} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set boxes [strip_boxes $net $strip_right]
+
+  # M5 straps, with their stacks down to M2 and their vias up to M6
+  set added 0
+  foreach strap $boxes {
+    if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M5"} continue
+    if {[$strap getDX] >= [$strap getDY] || [$strap xMax] + $half_pitch > $strip_right} continue
+    foreach box $boxes {
+      if {[$box isVia]} {
+        lassign [via_layers $box] bottom top
+        if {$bottom ni {M2 M3 M4 M5}} continue
+        lassign [$box getViaXY] x y
+      } else {
+        if {[[$box getTechLayer] getName] ni {M3 M4 M5}} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box getDX] > [$strap getDX]} continue
+      }
+      if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$strap yMin] || $y > [$strap yMax]} continue
+      copy_box $swire $box $half_pitch 0
+    }
+    incr added
+  }
+  puts "west strip: $added M5 straps added on $net_name"
+
+  # M6 straps, cut at the strip's edge, with their vias to M5 and M7
+  set boxes [strip_boxes $net $strip_right]
+  set added 0
+  foreach strap $boxes {
+    if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M6"} continue
+    if {[$strap getDX] <= [$strap getDY] || [$strap xMin] >= $strip_right} continue
+    if {[$strap yMax] + $half_pitch > [[$block getCoreArea] yMax]} continue
+    foreach box $boxes {
+      if {![$box isVia]} continue
+      lassign [via_layers $box] bottom top
+      if {$bottom ni {M5 M6}} continue
+      lassign [$box getViaXY] x y
+      if {$x < [$strap xMin] || $x > min([$strap xMax], $strip_right) || $y < [$strap yMin] || $y > [$strap yMax]} continue
+      copy_box $swire $box 0 $half_pitch
+    }
+    copy_box $swire $strap 0 $half_pitch $strip_right
+    incr added
+  }
+  puts "west strip: $added M6 straps added on $net_name"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
