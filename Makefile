@@ -25,6 +25,7 @@ include flow/almonte_emt.mk
 include scripts/checks.mk
 include eco/eco.mk
 include scripts/checks_eco.mk
+include flow/handoff.mk
 
 # MODEL AND VECTORS
 .PHONY: model-test vectors
@@ -91,17 +92,17 @@ endef
 signoff: signoff-bank signoff-top signoff-bank-943 signoff-top-943 own-checks own-checks-eco
 signoff-eco: signoff-bank-943 signoff-top-943
 
-$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
 	$(call signoff_run,emt_bank)
 
 # The levels check reads the bank's run.
-$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
 	$(call signoff_run,almonte_emt)
 
-$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
 	$(call signoff_run,emt_bank_943)
 
-$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
 	$(call signoff_run,almonte_emt_943)
 
 signoff-bank: $(SIGNOFF_OUT)/emt_bank.status
@@ -120,6 +121,19 @@ signoff-top-943: $(SIGNOFF_OUT)/almonte_emt_943.status
 own-checks: $(BANK_PLACED) $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status $(SIGNOFF_OUT)/almonte_emt.status
 	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix fourstate scan-shift flat-timing \
 	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
+
+# The layout pictures committed under runs/, made small from the flows' own
+.PHONY: runs-pictures
+runs-pictures: $(BANK_BUILD)/emt_bank_route.png $(TOP_BUILD)/almonte_emt_place.png $(TOP_BUILD)/almonte_emt_route.png
+	convert $(BANK_BUILD)/emt_bank_route.png -colors 64 -strip PNG8:runs/emt_bank_route.png
+	convert $(TOP_BUILD)/almonte_emt_place.png -resize 900x450 -colors 32 -strip PNG8:runs/almonte_emt_place.png
+	convert $(TOP_BUILD)/almonte_emt_route.png -colors 64 -strip PNG8:runs/almonte_emt_route.png
+
+# Wall time and peak memory of every stage and sign-off run in the build
+.PHONY: stage-times
+stage-times:
+	@for file in $(sort $(wildcard $(BANK_BUILD)/logs/*.time $(TOP_BUILD)/logs/*.time $(ECO_BANK)/*.time \
+	  $(ECO_TOP)/*.time $(SIGNOFF_OUT)/*.time)); do echo "$$file: $$(cat $$file)"; done
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -20,7 +20,8 @@ eco_env = TMPDIR=/tmp FLOW_THREADS=$(ECO_FLOW_THREADS) OMP_NUM_THREADS=$(ECO_FLO
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT)
 
 # $(1) command, $(2) folder, $(3) log name
-eco_run = mkdir -p $(2) && ( $(eco_env) $(1) > $(2)/$(3).log 2>&1 \
+eco_run = mkdir -p $(2) && ( $(eco_env) /usr/bin/time -f "$(3) %e s, %M kB" -o $(2)/$(3).time env \
+  $(1) > $(2)/$(3).log 2>&1 \
   || { tail -n 30 $(2)/$(3).log; echo "ECO stage $(3) failed, log in $(2)/$(3).log"; exit 1; } )
 
 # GDS of a revision's DEF, as the base flows stream theirs: $(1) design,

@@ -22,8 +22,10 @@ TOP_CTS_LEAF_SPAN ?= 30
 TOP_CTS_MAX_DELAY_STAGES ?= 30
 TOP_SETUP_MARGIN ?= 5
 # Fast-corner hold lost 11 ps from the global-route estimate to the routed
-# extraction (8 ps to -3 ps at a margin of 10), so repair keeps 20.
-TOP_HOLD_MARGIN ?= 20
+# extraction in the 1.6:1 top, and 19 ps on the bank chains' scan inputs of the
+# 2:1 top, whose long M7 wires the estimate makes slow (+18 ps at global route,
+# -1.0 ps in sign-off at scan_in[4] to u_bank1), so repair keeps 30.
+TOP_HOLD_MARGIN ?= 30
 
 # ROUTING
 TOP_GRT_ADJUSTMENT ?= 0.25
@@ -158,8 +160,16 @@ $(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD
 	@$(call top_run,env $(top_level) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(top_env))
-	@$(call top_run,env $(top_level) $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
+# CLOSURE
+# Hold repaired once more on an extraction of the routed top.
+TOP_CLOSURE_HOLD_MARGIN ?= 5
+
+$(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/closure.tcl flow/common/steps.tcl $(TOP_BACK),$(top_env) $(TOP_CLOSURE_HOLD_MARGIN) $(TOP_MAX_ROUTING_LAYER))
+	@$(call top_run,env CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/closure.tcl,5_3_closure)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_3_closure.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(top_env))
+	@$(call top_run,env $(top_level) FINISH_FROM=5_3_closure $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from
@@ -189,7 +199,7 @@ $(TOP_BUILD)/almonte_emt_route.png: $(call signed,$(TOP_BUILD)/almonte_emt_route
 # STAGE REPORTS
 # Slow-corner setup and fast-corner hold of each stage at both periods,
 # with the overflow, the router's markers, the cells and their area.
-TOP_STAGES := 4_cts 5_1_grt 5_2_route final
+TOP_STAGES := 4_cts 5_1_grt 5_2_route 5_3_closure final
 TOP_STAGE_REPORTS := $(foreach stage,$(TOP_STAGES),$(foreach period,980 943,$(TOP_REPORTS)/$(stage)_$(period).rpt))
 top-stage-reports: $(TOP_STAGE_REPORTS)
 

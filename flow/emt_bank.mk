@@ -55,8 +55,10 @@ bank_env = TMPDIR=/tmp BANK_BUILD=$(BANK_BUILD) BANK_RTL="$(BANK_RTL)" \
   SRAM_CLOCK_LEAD=$(BANK_SRAM_CLOCK_LEAD) SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
   GRT_ADJUSTMENT=$(BANK_GRT_ADJUSTMENT) ROUTE_START_SLACK=$(BANK_ROUTE_START_SLACK)
 
-# Runs one stage with its log, and shows the end of the log when it fails.
-bank_run = mkdir -p $(BANK_LOGS) && ( $(bank_env) $(1) > $(BANK_LOGS)/$(2).log 2>&1 \
+# Runs one stage with its log and its run time, and shows the end of the log
+# when it fails.
+bank_run = mkdir -p $(BANK_LOGS) && ( $(bank_env) /usr/bin/time -f "$(2) %e s, %M kB" -o $(BANK_LOGS)/$(2).time env \
+  $(1) > $(BANK_LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(BANK_LOGS)/$(2).log; echo "stage $(2) failed, log in $(BANK_LOGS)/$(2).log"; exit 1; } )
 
 .PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-clean
@@ -124,7 +126,7 @@ $(BANK_BUILD)/5_2_route.odb: $(call signed,$(BANK_BUILD)/5_2_route.odb,$(BANK_BU
 	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
 
 $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(call signed,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/5_2_route.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(bank_env))
-	$(call bank_run,$(bank_level) $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
+	$(call bank_run,$(bank_level) FINISH_FROM=5_2_route $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from

@@ -48,11 +48,14 @@ set_propagated_clock [all_clocks]
 # 190 ps of slew on the global route. Such a leaf is cut along its longer
 # side into runs no longer than CTS_LEAF_SPAN. The leaf buffer moves to the
 # middle of the first run, and every other run gets a copy of it there, fed
-# from the same net.
+# from the same net. The leaves behind clock gates have buffers of their own
+# names (clkbuf_N_M__f_), so a leaf is found by its net's name. One such leaf
+# of the operand gate spanned 72 um and read 67 ps of slew at TT in sign-off.
 set limit [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
 set split_count 0
 foreach leaf [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+  if {![string match clkbuf_* [$leaf getName]]} continue
+  if {![string match clknet_*leaf* [[[$leaf findITerm Y] getNet] getName]]} continue
   set sinks {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {

@@ -3,7 +3,7 @@ source [file dirname [info script]]/steps.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 set build $::env(FLOW_BUILD)
-read_db $build/5_2_route.odb
+read_db $build/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 
 # FILL

@@ -61,7 +61,9 @@ if {$stage in {4_cts 5_1_grt}} {
 set route_lines {}
 if {$level eq "almonte_emt"} {
   set route_files [dict create 4_cts {4_cts_overflow.txt} 5_1_grt {5_1_grt_overflow.txt} \
-    5_2_route {5_1_grt_overflow.txt route_violations.txt} final {5_1_grt_overflow.txt route_violations.txt}]
+    5_2_route {5_1_grt_overflow.txt route_violations.txt} \
+    5_3_closure {5_1_grt_overflow.txt route_violations.txt closure_violations.txt} \
+    final {5_1_grt_overflow.txt route_violations.txt closure_violations.txt}]
   foreach name [dict get $route_files $stage] {
     set file [open $build/reports/$name]
     lappend route_lines [gets $file]
