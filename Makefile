@@ -67,6 +67,7 @@ early-top-synth: top-bank-budget
 # own checks beside the ECO revision's sign-off. A run that ends in FAIL still
 # feeds the stages that read its folder, and its verdict target fails.
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_ARGS go to every run, SIGNOFF_ARGS_NAME to one (--record, say).
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/vectors/* constraints/*.sdc) design.json
 
@@ -76,7 +77,7 @@ define signoff_run
 	@rm -f $(SIGNOFF_OUT)/$(1).status
 	@echo "signoff $(1)"
 	@rc=0; /usr/bin/time -f "signoff $(1) %e s, %M kB" -o $(SIGNOFF_OUT)/$(1).time \
-	  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1)) \
 	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || rc=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^  ' $(SIGNOFF_OUT)/$(1).log | tail -n 40; \
 	  echo $$rc > $(SIGNOFF_OUT)/$(1).status; test $$rc -le 1
@@ -92,17 +93,17 @@ endef
 signoff: signoff-bank signoff-top signoff-bank-943 signoff-top-943 own-checks own-checks-eco
 signoff-eco: signoff-bank-943 signoff-top-943
 
-$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_emt_bank)))
 	$(call signoff_run,emt_bank)
 
 # The levels check reads the bank's run.
-$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_almonte_emt)))
 	$(call signoff_run,almonte_emt)
 
-$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_emt_bank_943)))
 	$(call signoff_run,emt_bank_943)
 
-$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(SIGNOFF_ARGS))
+$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_almonte_emt_943)))
 	$(call signoff_run,almonte_emt_943)
 
 signoff-bank: $(SIGNOFF_OUT)/emt_bank.status

@@ -162,15 +162,19 @@ port on the south edge.
    * - Chains
      - Contents
    * - 0 to 31
-     - chain ``4*b + c`` is chain ``c`` of bank ``b``
+     - chain ``4*b + c`` is chain ``c`` of bank ``b``, 527 flops each
    * - 32 to 34
-     - ``clk`` registers of the top
+     - ``clk`` registers of the top, 552 flops each
    * - 35
-     - ``clk_reg`` registers of the register port
+     - ``clk_reg`` registers of the register port, 88 flops
 
 No chain crosses a clock domain. In shift both clocks run at 10 ns with
-``scan_en`` and ``test_mode`` at 1, and in function both are held at 0. The chain
-lengths are to be filled from the scan insertion of each level.
+``scan_en`` and ``test_mode`` at 1, and in function both are held at 0. The
+lengths are those of the chain listings that the placement stage of each level
+writes (``scan_chains.txt``) for the 2:1 top and the bank of bank_signoff_3, and
+the longest chain takes 552 shift cycles. Scan shift and capture write the
+SRAMs, so the table must be cleared by ``rst_n`` after a scan test (see the
+interface note, Ports).
 
 Floorplan
 ---------
@@ -195,7 +199,9 @@ grid up to those pins is outside it.
 Hand-off views
 --------------
 
-Each view below is delivered for both revisions.
+``make handoff`` builds each revision's views under ``build/handoff/base`` and
+``build/handoff/eco943`` from the routed databases, with a manifest that names
+the script and make rule of every file.
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +212,31 @@ Each view below is delivered for both revisions.
    * - GDS
      - the routed ``almonte_emt`` with the eight banks merged in
    * - LEF
-     - the abstract of ``almonte_emt``: outline, pins, obstructions and the
-       keep-out
+     - the abstract of ``almonte_emt``: outline, pins by layer, obstructions on
+       M1 to M7 and the keep-out
    * - Liberty
-     - timing model of ``almonte_emt`` at the slow and fast corners
+     - timing model of ``almonte_emt`` at SS and FF for each mode, each written
+       in a session with one corner loaded
    * - Netlist
-     - Verilog of ``almonte_emt`` and ``emt_bank`` after the last ECO round,
-       with the scan chains
+     - Verilog of ``almonte_emt`` and ``emt_bank`` after the last round, with
+       the scan chains
    * - SPEF
-     - parasitics of the routed top and bank at the slow and fast corners
+     - parasitics of the routed top and bank, extracted with the sign-off
+       rules, which are one set for SS and FF
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes at SS and at FF. They
+       stand alone, and the register that each clock's port budgets count from
+       (the one nearest the mean clock arrival) is written out by name with its
+       arrival, since it differs between the corners
+   * - Budgets and pins
+     - the bank's port budgets in both modes, and the pin orders of both levels
+       with layer, edge and location
 
-The routed databases, the bank's port budgets and the pin orders go with them.
-The SRAMs have a typical-only Liberty, which the flow derates by 10%, so every
-timing arc through an SRAM in these views is an estimate.
+The models reproduce the block's timing without derate, with the late
+clock-to-output delay only and no input driver. Against the block's own
+sign-off timing at the same corner they were optimistic by up to 86 ps (early
+clock-to-output at SS) in the trial build on the 1.59:1 top, and the chip's timing must add such a margin. No port's
+timing cone in the models passes through an SRAM. The SRAMs have a
+typical-only Liberty, which the flow derates by 10%, so every figure inside a
+bank that rests on an SRAM path is an estimate.
+
