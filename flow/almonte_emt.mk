@@ -161,8 +161,10 @@ $(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD
 	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
 
 # CLOSURE
-# Hold repaired once more on an extraction of the routed top.
-TOP_CLOSURE_HOLD_MARGIN ?= 5
+# Hold repaired once more on an extraction of the routed top. Routing every
+# signal net again after the repair moved the fast-corner hold by up to 8.5 ps
+# (+5 ps at a margin of 5 before it, -3.5 ps after it), so the margin is 15.
+TOP_CLOSURE_HOLD_MARGIN ?= 15
 
 $(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/closure.tcl flow/common/steps.tcl $(TOP_BACK),$(top_env) $(TOP_CLOSURE_HOLD_MARGIN) $(TOP_MAX_ROUTING_LAYER))
 	@$(call top_run,env CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \

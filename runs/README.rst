@@ -137,6 +137,46 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,127.1 um2
+   * - `bank_signoff_3 <bank_signoff_3.rst>`_
+     - emt_bank, both revisions
+     - whole sign-off runs under the limits of the RTL freeze, SIGNOFF PASS at 980 ps and at 943 ps
+     - +35.7 ps
+     - +20.2 ps (emt_bank_943)
+     - 0
+     - +4.8 ps, +6.9 ps
+     - 0
+     - 0
+     - 1,929.4 um2
+   * - `top_place_4 <top_place_4.rst>`_
+     - almonte_emt, 2:1 outline
+     - placement in data-flow zones, timing-driven, density 0.40
+     - +67.6 ps
+     - +20.8 ps
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - `top_signoff_3 <top_signoff_3.rst>`_
+     - almonte_emt, 2:1 outline
+     - routed twice, whole sign-off runs, SIGNOFF FAIL (hold -1.0 ps, clock slew, stale feed points; then hold -12.5 ps)
+     - +27.3 ps
+     - 
+     - 0
+     - -12.5 ps
+     - 0
+     - 0
+     - 2,203.5 um2
+   * - `top_closure_1 <top_closure_1.rst>`_
+     - almonte_emt, 2:1 outline
+     - closure on the routed extraction, finish and GDS
+     - +35.2 ps
+     - -0.7 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 2,213.1 um2
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

@@ -75,7 +75,8 @@ def routing_layer_settings(patterns):
     found = {}
     for name in files:
         text = read_text(Path(name))
-        for match in re.finditer(r"set_routing_layers\b[^\n]*?-signal\s+(?:M\d+-)?(M\d+)\b", text):
+        # A range whose top is a variable (M2-$::env(...)) names no layer here.
+        for match in re.finditer(r"set_routing_layers\b[^\n]*?-signal\s+(?:M\d+-)?(M\d+)\b(?!-)", text):
             found.setdefault(match.group(1), []).append(Path(name).relative_to(ROOT).as_posix())
         for match in re.finditer(r"MAX_ROUTING_LAYER\)?\s*(?:[:?]?=\s*|\s+)(M\d+)\b", text):
             found.setdefault(match.group(1), []).append(Path(name).relative_to(ROOT).as_posix())
