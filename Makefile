@@ -126,7 +126,7 @@ own-checks: $(BANK_PLACED) $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status
 # The layout pictures committed under runs/, made small from the flows' own
 .PHONY: runs-pictures
 runs-pictures: $(BANK_BUILD)/emt_bank_route.png $(TOP_BUILD)/almonte_emt_place.png $(TOP_BUILD)/almonte_emt_route.png
-	convert $(BANK_BUILD)/emt_bank_route.png -colors 64 -strip PNG8:runs/emt_bank_route.png
+	convert $(BANK_BUILD)/emt_bank_route.png -resize 450x -colors 32 -strip PNG8:runs/emt_bank_route.png
 	convert $(TOP_BUILD)/almonte_emt_place.png -resize 900x450 -colors 32 -strip PNG8:runs/almonte_emt_place.png
 	convert $(TOP_BUILD)/almonte_emt_route.png -colors 64 -strip PNG8:runs/almonte_emt_route.png
 

@@ -177,6 +177,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,213.1 um2
+   * - `top_signoff_4 <top_signoff_4.rst>`_
+     - almonte_emt, 2:1 outline
+     - whole sign-off run, SIGNOFF PASS at 980 ps
+     - +35.2 ps
+     - 
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 2,213.1 um2
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

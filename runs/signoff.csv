@@ -4,19 +4,19 @@ almonte_emt,bench_latency_cycles,10
 almonte_emt,bench_lookups_per_16_cycles,15
 almonte_emt,bench_window_end_ns,11533.1
 almonte_emt,bench_window_start_ns,7519.5
-almonte_emt,cell_area_um2,2127.08
-almonte_emt,core_area_um2,157374
-almonte_emt,die_area_um2,159958
+almonte_emt,cell_area_um2,2213.05
+almonte_emt,core_area_um2,197880
+almonte_emt,die_area_um2,200953
 almonte_emt,excepted_endpoints,344
 almonte_emt,exceptions,18
-almonte_emt,hold_slack_ns,0.017126
+almonte_emt,hold_slack_ns,0.009224
 almonte_emt,max_delays_ns,0.9
 almonte_emt,period_ns,0.98
-almonte_emt,power_mw,450.81
-almonte_emt,setup_slack_ns,0.078389
+almonte_emt,power_mw,451.209
+almonte_emt,setup_slack_ns,0.03523
 almonte_emt,synth_cells,10654
 almonte_emt,timed_endpoints,9642
-almonte_emt,wire_length_um,210538
+almonte_emt,wire_length_um,265407
 almonte_emt_943,bench_cycles,14490
 almonte_emt_943,bench_latency_cycles,10
 almonte_emt_943,bench_lookups_per_16_cycles,15
