@@ -67,7 +67,9 @@ early-top-synth: top-bank-budget
 # own checks beside the ECO revision's sign-off. A run that ends in FAIL still
 # feeds the stages that read its folder, and its verdict target fails.
 SIGNOFF_THREADS ?= 4
-# SIGNOFF_ARGS go to every run, SIGNOFF_ARGS_NAME to one (--record, say).
+# SIGNOFF_ARGS go to every run and into its signature (--release, say), and
+# SIGNOFF_ARGS_NAME to one run only, outside its signature (--record, say), so
+# that a later make does not run it again for the argument alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/vectors/* constraints/*.sdc) design.json
 
@@ -93,17 +95,17 @@ endef
 signoff: signoff-bank signoff-top signoff-bank-943 signoff-top-943 own-checks own-checks-eco
 signoff-eco: signoff-bank-943 signoff-top-943
 
-$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_emt_bank)))
+$(SIGNOFF_OUT)/emt_bank.status: $(call signed,$(SIGNOFF_OUT)/emt_bank.status,$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds $(BANK_VIEWS) $(BANK_STAGE_REPORTS) $(wildcard signoff/emt_bank.*toml) designs/emt_bank.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS)))
 	$(call signoff_run,emt_bank)
 
 # The levels check reads the bank's run.
-$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_almonte_emt)))
+$(SIGNOFF_OUT)/almonte_emt.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt.status,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_STAGE_REPORTS) $(SIGNOFF_OUT)/emt_bank.status $(wildcard signoff/almonte_emt.*toml) $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS)))
 	$(call signoff_run,almonte_emt)
 
-$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_emt_bank_943)))
+$(SIGNOFF_OUT)/emt_bank_943.status: $(call signed,$(SIGNOFF_OUT)/emt_bank_943.status,$(ECO_BANK)/final.odb $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS) signoff/emt_bank_943.toml $(wildcard signoff/emt_bank.*toml) designs/emt_bank_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS)))
 	$(call signoff_run,emt_bank_943)
 
-$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_almonte_emt_943)))
+$(SIGNOFF_OUT)/almonte_emt_943.status: $(call signed,$(SIGNOFF_OUT)/almonte_emt_943.status,$(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(SIGNOFF_OUT)/emt_bank_943.status signoff/almonte_emt_943.toml $(wildcard signoff/almonte_emt.*toml) designs/almonte_emt_943.json $(SIGNOFF_INPUTS),$(strip $(SIGNOFF_ARGS)))
 	$(call signoff_run,almonte_emt_943)
 
 signoff-bank: $(SIGNOFF_OUT)/emt_bank.status
