@@ -172,6 +172,5 @@ It runs `make ci`: the model's and the design files' tests, the own checks' bad 
 bank's flow through global placement, `signoff run --early` on the placed bank
 and on the top's netlist (synthesized against a budget view of the placed
 bank), and the floorplan and Vt checks of the placed bank. It passed on a clean
-clone of commit 35a467e with an empty HOME, in 546 s on 6 cores. The later
-commits change the floorplan check's reading of layer ranges (`make
-check-cases` passes), a make recipe for the pictures, and documents.
+clone of commit af6c6c7 with an empty HOME, in 487 s on 6 cores. The later
+commits change the sign-off runs' make signatures and documents.
