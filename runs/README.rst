@@ -187,6 +187,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,213.1 um2
+   * - `top_eco_2 <top_eco_2.rst>`_
+     - almonte_emt, ECO revision on the 2:1 top
+     - ECO round (2 hold buffers) and GDS; the revision's sign-off not run
+     - 
+     - +5.6 ps (own extraction)
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

@@ -19,8 +19,9 @@ the bank passes the whole sign-off command (SIGNOFF PASS, bank_signoff_3), and
 the top, re-floorplanned to the chip's 2:1 slot (633.96 x 316.98 um), passes it
 too (SIGNOFF PASS, top_signoff_4). The bank's ECO
 revision passes at 943 ps (SIGNOFF PASS, bank_signoff_3, 50 hold buffers). The
-top's ECO revision at 943 ps has not yet been made on the 2:1 top, so the
-second revision is not signed off (signoff/pending). No `make signoff` has
+top's ECO round at 943 ps on the 2:1 top added 2 hold buffers (top_eco_2), but
+the revision's whole sign-off run has not been made, so the second revision is
+not signed off (signoff/pending). No `make signoff` has
 yet run end to end from an empty build.
 
 The RTL is frozen at commit 1082aab, the last RTL change (the bridge waits for
@@ -45,7 +46,7 @@ results (bank_signoff_3).
 | Bank signed off at 980 ps | SIGNOFF PASS | PASS: setup +35.7 ps (SS), hold +4.8 ps (FF) | bank_signoff_3 |
 | Bank signed off at 943 ps (ECO) | SIGNOFF PASS, at most 4% of cells touched | PASS: setup +20.2 ps, hold +6.9 ps, 50 cells added (0.43% by the own count) | bank_signoff_3 |
 | Top signed off at 980 ps | SIGNOFF PASS | PASS: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, 0 router markers | top_signoff_4 |
-| Top signed off at 943 ps (ECO) | SIGNOFF PASS, at most 4% of cells touched | not yet made on the 2:1 top (the 1.59:1 top's revision, top_eco_1, no longer stands) | |
+| Top signed off at 943 ps (ECO) | SIGNOFF PASS, at most 4% of cells touched | round made (2 hold buffers, 0.01%; setup +5.6 ps, hold +9.5 ps on the round's own extraction); the revision's sign-off not yet run | top_eco_2 |
 | Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | every endpoint of both levels judged, 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers, inputs +9.8 ps and outputs +51.2 ps hold at FF | top_signoff_4 (make flat-timing) |
 | Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | top_signoff_4 (make scan-shift) |
 | Four-state run, no unknown control output after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | top_signoff_4 (make fourstate) |
@@ -91,10 +92,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- The ECO revision at 943 ps has not been made on the 2:1 top. Its records
-  (top_eco_1 and the bank's bank_eco_1) belong to the 1.59:1 top, and the
-  top's round, its sign-off and the own checks on it are still to run on the
-  new base (`make eco-top signoff-top-943 own-checks-eco`).
+- The top's ECO round at 943 ps has run on the 2:1 top (top_eco_2), but the
+  revision's sign-off and the own checks on it are still to run
+  (`make signoff-top-943 own-checks-eco`). The record top_eco_1 belongs to
+  the 1.59:1 top.
 - No `make signoff` has run end to end from an empty build. The figures come
   from stage-by-stage runs in one build, and the bank's ECO database was made
   by an older copy of `eco/repair_943.tcl`; the current script gives
