@@ -126,6 +126,7 @@ own-checks: $(BANK_PLACED) $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status
 	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
 
 # The layout pictures committed under runs/, made small from the flows' own
+# placement and route pictures
 .PHONY: runs-pictures
 runs-pictures: $(BANK_BUILD)/emt_bank_route.png $(TOP_BUILD)/almonte_emt_place.png $(TOP_BUILD)/almonte_emt_route.png
 	convert $(BANK_BUILD)/emt_bank_route.png -resize 450x -colors 32 -strip PNG8:runs/emt_bank_route.png
