@@ -2,14 +2,20 @@ Almonte-EMT design review
 =========================
 
 The plan was reviewed against the owner's requirements before design work began,
-by reading and arithmetic. The reviewers worked concrete cases through it in
-ordinary operation, at its limits, under errors and mode changes, and through
-its budgets. Every finding below has a failing case, and the plan was changed for
-each one that has a fix. DR-1 to DR-11 come from that review. DR-12 to DR-15
-were found later, by reading the plan again.
+by reading and arithmetic: concrete cases were worked through it in ordinary
+operation, at its limits, under errors and mode changes, and through its
+budgets. Every finding below has a failing case, and the plan was changed for
+each one that has a fix. DR-1 to DR-11 come from that review. DR-12 to DR-16
+were found later, DR-12 to DR-15 by reading the plan again and DR-16 by the
+four-state run.
 
-The bench runs are named by their ``+test`` argument. The model tests are the
-pytest tests of the reference model.
+The last column names the tests and runs that cover each case. Bench tests are
+named by their ``+test`` argument; the sign-off command's bench check runs every
+one of them on the RTL, and its gatesim check runs every one on the
+synthesized and the final netlists from three random starts and from all ones,
+so each passing sign-off run of the top in runs/ has passed them all. Model tests are the pytest tests of the reference model (``make
+model-test``, run by CI). The project's own checks are make targets (README,
+Own checks).
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +25,7 @@ pytest tests of the reference model.
      - Failing case
      - Severity
      - Fix, or why none
-     - Covered by
+     - Test or run
    * - DR-1
      - Reset cleared only the registers. From random SRAM contents about half the
        digests fail parity, so the first lookups read every way, report errors and
@@ -28,9 +34,13 @@ pytest tests of the reference model.
      - After every main reset each bank writes the zero word and a zero row into
        all 256 rows, one a cycle, from a row counter that the reset sets to 0.
        Requests are served from cycle 300 after ``rst_n`` rises.
-     - Reset runs from random and from all-ones SRAM contents, with ``rst_n`` at
-       exactly 16 cycles and a lookup at the first accepted cycle (a miss without
-       error). The four-state run from power-up
+     - ``+test=reset_main`` and ``+test=reset_both``: ``rst_n`` at exactly 16
+       cycles, lookups scheduled from cycle 0 to 305 after the rise, every one
+       from cycle 300 a clean miss. ``make fourstate``: the netlists from a
+       time-zero reset with the SRAM models starting unknown, no unknown result.
+       The sign-off command's gatesim check: every bench test on the synthesized
+       and the final netlists from three random starts and from all ones, which
+       fill the SRAM models too
    * - DR-2
      - A ready output fell in the reserved slot too late for the match stage at a
        45% output budget, so requests in that slot were lost with their tags. The
@@ -40,8 +50,9 @@ pytest tests of the reference model.
        stage keeps to 15 requests in 16 cycles, and a window of 16 busy cycles
        is counted while maintenance waits.
      - ``+test=workload`` at 15 in 16 with inserts, deletes and repairs
-       (``bench_lookups_per_16_cycles`` at least 15). ``+test=rate`` at 16 in 16
-       loses no lookup and counts the violations
+       (``FIGURE lookups_per_16_cycles`` at least 15, the sign-off goal
+       ``bench_lookups_per_16_cycles``). ``+test=rate`` at 16 in 16 loses no
+       lookup and counts the violations
    * - DR-3
      - The command register was gated on a valid op, so an idle cycle kept
        ``op = lookup``. A row with a parity error then raised a repair and a log
@@ -49,8 +60,8 @@ pytest tests of the reference model.
      - medium
      - Op and valid bits are on ungated flops with synchronous reset. Only the
        payload is gated, and it is qualified by its op.
-     - ``+test=errors``, a lookup of a planted parity error followed by idle
-       cycles (one count, one log entry). The four-state Icarus run
+     - ``+test=errors``, section DR-3: a lookup of a planted parity error
+       followed by idle cycles (one count, one log entry). ``make fourstate``
    * - DR-4
      - A request sampled at edge 0 with its result launched at edge 11 is 12
        cycles at the ports, not 11, so one more stage would have reached the
@@ -58,8 +69,8 @@ pytest tests of the reference model.
      - medium
      - Latency is counted at the ports. The merge chain ends in the result
        register, which gives 10 cycles.
-     - ``FIGURE latency_cycles`` of ``+test=workload``, held to 13 or fewer by
-       the sign-off goal
+     - ``FIGURE latency_cycles`` of ``+test=workload`` (10), held to 13 or fewer
+       by the sign-off goal. Model test ``test_latency_and_tags``
    * - DR-5
      - Way 1 holds a key with a double error. An insert into way 3 or a parity
        repair rebuilt the row from the damaged word and marked it valid, so
@@ -68,17 +79,20 @@ pytest tests of the reference model.
      - A rebuild writes FFFF (valid, wildcard) for an uncorrectable word, so
        every lookup of the row reads it and reports the error. An uncorrectable
        way never hits, and the rebuild that first writes FFFF logs it.
-     - ``+test=errors``, a double error rebuilt by an insert into another way and
-       by a parity repair, then repeated lookups (error each time, one log
-       entry). Model tests
+     - ``+test=errors``, sections DR-5: a double error rebuilt by an insert into
+       another way, by a parity repair and by the rebuild command, then repeated
+       lookups (error each time, one log entry). Model tests
+       ``test_uncorrectable_word_gets_the_wildcard``,
+       ``test_rebuild_logs_only_words_not_yet_marked``
    * - DR-6
      - A parity error enables every way. A lookup of the zero key then decoded a
        deleted way's zero word cleanly and hit with action 0.
      - high
      - A way hits only if its corrected key is not zero. The zero key is
        refused by ``INSERT``.
-     - ``+test=errors``, a zero-key lookup with a parity error in its bucket in
-       each bank. Model tests
+     - ``+test=errors``, section DR-6: a zero-key lookup with a parity error in
+       its bucket, in every bank at once and bank by bank. Model tests
+       ``test_zero_key_is_refused``, ``test_zero_key_misses_under_a_parity_error``
    * - DR-7
      - The ``clk`` side raised ack with read data, then the synchronized
        ``rst_n`` cleared ack and read data before the register side captured
@@ -87,8 +101,9 @@ pytest tests of the reference model.
      - The bridge's ``clk``-side request synchronizer and read-data register are
        outside ``rst_n``, and ``rst_n`` clears the ack only once the synchronized
        request is low.
-     - Reset runs with ``rst_n`` asserted in each ``clk`` cycle from ack rising
-       to the capture, for a read and for a write
+     - ``+test=reset_read`` and ``+test=reset_write``: ``rst_n`` falls in each
+       ``clk`` cycle from the request to after the register side has taken the
+       acknowledge, for a read and for a write
    * - DR-8
      - ``rst_n`` came between an insert's key write and its row rebuild. The key
        stayed stored under an invalid digest, so lookups missed and an entry
@@ -96,8 +111,9 @@ pytest tests of the reference model.
      - medium
      - The clearing sweep of DR-1 empties the table on every main reset, and
        the interface note states that outcome.
-     - Reset runs with ``rst_n`` asserted in each cycle from the key write to the
-       row write, then lookups and entry reads that find the table empty
+     - ``+test=reset_main``, section DR-8: ``rst_n`` asserted in each cycle
+       from the key write to the row write, then lookups and entry reads that
+       find the table empty. Model test ``test_main_reset_empties_the_table``
    * - DR-9
      - An entry read waited about 200 cycles behind repairs. ``rst_reg_n`` dropped
        the request, the next transfer raised it again before the ``clk`` side had
@@ -106,9 +122,9 @@ pytest tests of the reference model.
      - No transfer waits for a bank (commands are started by a write and
        polled). The ``clk`` side never acknowledges a request that fell before it
        was answered. A register command goes ahead of a queued repair.
-     - Reset runs with ``rst_reg_n`` at 4 cycles in each ``clk_reg`` cycle of a
-       transfer, then a transfer in the first cycle after it (right data, one
-       write done). ``+test=reset_reg``
+     - ``+test=reset_reg``: ``rst_reg_n`` at 4 cycles in each ``clk_reg`` cycle
+       of a transfer, then a transfer in the first cycle after it (right data,
+       one write done)
    * - DR-10
      - The spine is a channel between partitions and is limited to 12 um. The
        command bus, one result bus per bank and the scan wires needed 417 of its
@@ -117,17 +133,22 @@ pytest tests of the reference model.
      - The spine is 12 um. Results merge along it in four column cells with five
        status bits per bank, and scan wires cross it on M7. The command and result
        buses take 267 of the 437 tracks (61%).
-     - Top global route with no overflow in the spine. The floorplan check in CI
-       (channels at most 12 um)
+     - The top's global route with no overflow in the spine (top_place_4 and
+       the global-route stage of every later top run). ``make
+       floorplan-check-top`` (channels at most 12 um; spine 11.88 um, columns
+       11.83 um), with a bad case in ``make check-cases``
    * - DR-11
      - 40 + 4 x 109 + 3 x 12 + 27 = 539 um by 2 x 163 + 12 = 338 um is 1.6:1,
        not the owner's 2:1.
      - medium
-     - None. 2:1 at that height leaves about 46,000 um2 empty, and landscape banks
-       give over 3:1 with a longer spine. The plan and the integration notes state
-       the deviation and its cost.
-     - The floorplan check, which reports the aspect, and the README's target
-       table
+     - Fix reversed at RTL freeze. The outline is the chip's slot, so the top
+       is 2:1 at the same height, 633.96 x 316.98 um, and the extra width went
+       into the west strip with the top logic. The plan and the integration notes
+       give the outline
+     - ``make floorplan-check-top`` holds the aspect to 2.0 +-0.05 (2.000:1
+       measured), and ``make check-cases`` sees it fail on a 1.59:1 outline.
+       The sign-off goal on ``die_area_um2`` (at most 203,000 um2; 200,953
+       measured). The README's table of targets
    * - DR-12
      - The released ``rst_n`` reaches the banks some cycles after the hash stage,
        so a lookup just after the rise reached a bank still in reset and was lost
@@ -137,8 +158,8 @@ pytest tests of the reference model.
        as the Resets section of the interface note states, which covers the reset
        pipeline and the clearing sweep. Every request from cycle 300 gets its
        result.
-     - Reset runs with requests just before and at cycle 300 after the rise.
-       Model port tests
+     - ``+test=reset_main`` and ``+test=reset_both``, with requests at cycles
+       298 to 305 after the rise. Model test ``test_reset_windows``
    * - DR-13
      - ``INSERT`` writes the way that software names and does not check for a
        copy, so two ways of one bucket can hold the same key. The result was
@@ -146,7 +167,8 @@ pytest tests of the reference model.
      - low
      - The lowest-numbered way with a hit wins, as the bank order does between
        banks.
-     - ``+test=random``. Model tests with a key stored twice in one bucket
+     - ``+test=random`` (the same key twice in one bucket, the lower way
+       wins). Model test ``test_duplicate_keys_in_one_bucket``
    * - DR-14
      - ``lkp_rsp_error`` had no stated meaning. An uncorrectable word in a
        lower-priority bank could flag a correct hit, and one in a higher-priority
@@ -155,7 +177,7 @@ pytest tests of the reference model.
      - Defined in the Lookup section of the interface note. It is 1 when an
        uncorrectable word was read in the winning bank or a bank of higher
        priority, or in any bank on a miss. Recovered errors never set it.
-     - ``+test=errors``. Model tests of the error flag against bank priority
+     - ``+test=errors``. Model test ``test_error_flag_follows_bank_priority``
    * - DR-15
      - The banks' status bits carry no bucket or way, so the top had nothing to
        fill the error log's bucket and way from.
@@ -163,8 +185,8 @@ pytest tests of the reference model.
      - Each bank holds one log entry (kind, bucket, way and a lost count), and the
        top collects it with a beat. An entry that arrives while one is held is
        lost and counted.
-     - ``+test=errors``, log entries checked for bank, bucket and way. Model tests
-       of the held entry and the lost count
+     - ``+test=errors``, log entries checked for bank, bucket and way. Model
+       tests ``test_bank_holds_one_log_entry``, ``test_log_overflow``
    * - DR-16
      - At power-up the main clock domain leaves its reset after 16 ``clk`` cycles,
        while the register side's request flop may still hold any value until its
@@ -176,7 +198,8 @@ pytest tests of the reference model.
      - The main clock domain synchronizes ``rst_reg_n`` itself and the bridge starts
        no transfer while it is low. By the time it is seen high, the port's reset
        has held the request low and the request's synchronizer shows it.
-     - Four-state run of the netlists from a time-zero reset of both domains
+     - ``make fourstate``: the netlists from a time-zero reset of both domains,
+       no unknown lookup or register output
 
 Three points of the plan were corrected without a finding:
 
