@@ -93,7 +93,7 @@ $(call handoff_dir,$(1))/netlist/$(2).v: $(call signed,$(call handoff_dir,$(1))/
 # Extracted with sign-off's rules, and compared with the sign-off run's own
 # files where that run read this database.
 $(call handoff_dir,$(1))/spef/$(2)_slow.spef $(call handoff_dir,$(1))/spef/$(2)_fast.spef $(call handoff_dir,$(1))/reports/spef_$(2).rpt &: \
-  $(call signed,$(call handoff_dir,$(1))/spef/$(2)_slow.spef,$(call handoff_dir,$(1))/db/$(2).odb flow/handoff/extract.tcl flow/handoff/spef_check.py $(wildcard $(addprefix $(call handoff_signoff,$(1),$(2))/,report.json parasitics/SS.spef parasitics/FF.spef)),$(handoff_env) $(call handoff_signoff,$(1),$(2)))
+  $(call signed,$(call handoff_dir,$(1))/spef/$(2)_slow.spef,$(call handoff_dir,$(1))/db/$(2).odb flow/handoff/extract.tcl flow/handoff/spef_check.py flow/handoff/common.py $(wildcard $(addprefix $(call handoff_signoff,$(1),$(2))/,report.json parasitics/SS.spef parasitics/FF.spef)),$(handoff_env) $(call handoff_signoff,$(1),$(2)))
 	@mkdir -p $(call handoff_dir,$(1))/spef $(call handoff_dir,$(1))/reports
 	@$$(call handoff_run,HANDOFF_ODB=$(call handoff_dir,$(1))/db/$(2).odb HANDOFF_SLOW=$(call handoff_dir,$(1))/spef/$(2)_slow.spef \
 	  HANDOFF_FAST=$(call handoff_dir,$(1))/spef/$(2)_fast.spef $(OPENROAD) -no_init -exit flow/handoff/extract.tcl,extract_$(2),$(call handoff_dir,$(1)))
@@ -179,7 +179,7 @@ handoff-$(1): $(call handoff_dir,$(1))/MANIFEST.rst
 
 # The top's GDS merges the bank's, and is copied as the flow streamed it.
 $(call handoff_dir,$(1))/gds/almonte_emt.gds $(call handoff_dir,$(1))/reports/gds.rpt &: \
-  $(call signed,$(call handoff_dir,$(1))/gds/almonte_emt.gds,$(call handoff_flow,$(1),almonte_emt)/final.gds $(call handoff_flow,$(1),emt_bank)/final.gds flow/handoff/gds_check.py,$(HANDOFF_BANKS))
+  $(call signed,$(call handoff_dir,$(1))/gds/almonte_emt.gds,$(call handoff_flow,$(1),almonte_emt)/final.gds $(call handoff_flow,$(1),emt_bank)/final.gds flow/handoff/gds_check.py flow/handoff/common.py,$(HANDOFF_BANKS))
 	@mkdir -p $(call handoff_dir,$(1))/gds $(call handoff_dir,$(1))/reports
 	cp $(call handoff_flow,$(1),almonte_emt)/final.gds $(call handoff_dir,$(1))/gds/almonte_emt.gds
 	@$$(call handoff_run,$(PYTHON) flow/handoff/gds_check.py --gds $(call handoff_dir,$(1))/gds/almonte_emt.gds \
@@ -187,7 +187,7 @@ $(call handoff_dir,$(1))/gds/almonte_emt.gds $(call handoff_dir,$(1))/reports/gd
 	  --empty fakeram_256x64 fakeram_256x128 --report $(call handoff_dir,$(1))/reports/gds.rpt,gds,$(call handoff_dir,$(1)))
 
 $(call handoff_dir,$(1))/lef/almonte_emt.lef $(call handoff_dir,$(1))/reports/abstract.rpt &: \
-  $(call signed,$(call handoff_dir,$(1))/lef/almonte_emt.lef,$(call handoff_dir,$(1))/db/almonte_emt.odb flow/handoff/abstract.tcl flow/handoff/lef_check.py,$(handoff_env) $(HANDOFF_KEEPOUT) $(HANDOFF_KEEPOUT_LAYERS))
+  $(call signed,$(call handoff_dir,$(1))/lef/almonte_emt.lef,$(call handoff_dir,$(1))/db/almonte_emt.odb flow/handoff/abstract.tcl flow/handoff/lef_check.py flow/handoff/common.py,$(handoff_env) $(HANDOFF_KEEPOUT) $(HANDOFF_KEEPOUT_LAYERS))
 	@mkdir -p $(call handoff_dir,$(1))/lef $(call handoff_dir,$(1))/reports
 	@$$(call handoff_run,HANDOFF_ODB=$(call handoff_dir,$(1))/db/almonte_emt.odb HANDOFF_OUT=$(call handoff_dir,$(1))/lef/almonte_emt.lef \
 	  $(OPENROAD) -no_init -exit flow/handoff/abstract.tcl,abstract,$(call handoff_dir,$(1)))
@@ -205,7 +205,7 @@ $(call handoff_dir,$(1))/budgets/emt_bank_port_budgets.csv: \
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,$(PYTHON) flow/handoff/budgets.py $(call handoff_budget_args,$(1)) --output $$@,budgets,$(call handoff_dir,$(1)))
 
-$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_COMPARED))
+$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py flow/handoff/common.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_COMPARED))
 	@$$(call handoff_run,$(PYTHON) flow/handoff/manifest.py --folder $(call handoff_dir,$(1)) --revision $(1) \
 	  --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
 	  --input bank_database=$(call handoff_flow,$(1),emt_bank)/final.odb --input top_database=$(call handoff_flow,$(1),almonte_emt)/final.odb \

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import sys
 from pathlib import Path
 
 import klayout.db as db
+
+from common import finish
 
 
 def shape_counts(layout, cell):
@@ -62,12 +63,7 @@ def main():
             cell = layout.cell(name)
             if cell is not None:
                 lines.append(f"  {name}: {'empty, as on the platform' if cell.is_empty() else 'holds shapes'}")
-    lines.append("FAIL" if faults else "PASS")
-    lines.extend(f"  {fault}" for fault in faults)
-    Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    if faults:
-        sys.exit(1)
+    finish(args.report, lines, faults)
 
 
 if __name__ == "__main__":

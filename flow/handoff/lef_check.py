@@ -5,6 +5,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from common import finish
+
 
 def fail(message):
     sys.exit(f"lef_check: {message}")
@@ -127,12 +129,7 @@ def main():
         if share < 1 - 1e-9:
             faults.append(f"the keep-out is {100 * share:.1f}% obstructed on {layer}")
     lines.append("")
-    lines.append("FAIL" if faults else "PASS: the keep-out is obstructed on every layer named, and no pin enters it")
-    lines.extend(f"  {fault}" for fault in faults)
-    Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    if faults:
-        sys.exit(1)
+    finish(args.report, lines, faults, "PASS: the keep-out is obstructed on every layer named, and no pin enters it")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import re
 import sys
 from pathlib import Path
+
+from common import digest
 
 MK = "flow/handoff.mk"
 
@@ -59,14 +60,6 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 
 def fail(message):
     sys.exit(f"manifest: {message}")
-
-
-def digest(path):
-    value = hashlib.sha256()
-    with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            value.update(block)
-    return value.hexdigest()
 
 
 def table(header, rows):

@@ -1,22 +1,15 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
+from common import digest
+
 
 def fail(message):
     sys.exit(f"spef_check: {message}")
-
-
-def digest(path):
-    value = hashlib.sha256()
-    with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            value.update(block)
-    return value.hexdigest()
 
 
 def undated(path):
