@@ -1599,6 +1599,9 @@ module almonte_emt_tb;
 
       // DR-6 ZERO KEY WITH A PARITY ERROR IN ITS BUCKET
       // the zero key's bucket is 0 in every bank; bank 3 also holds a real entry there and bank 5 a deleted one
+      // Clear the counters first, because the repeated lookups after the dropped repair meet their own held
+      // repair and leave the error and repair counters unchecked until a clear.
+      clear_counters();
       key = key_in_bucket(3, 0);
       insert_entry(3, 2, key, random_action());
       key = key_in_bucket(5, 0);
@@ -1612,6 +1615,7 @@ module almonte_emt_tb;
         row_raw(bank, 0, model.rows[bank][0] ^ (64'(1) << (16 * ((bank + 1) % WAYS) + 9)));
         expect_lookup_result('0, 1'b0, 16'h0, 1'b0, $sformatf("DR-6 zero key, bank %0d", bank));
         settle();
+        check_counters($sformatf("DR-6 zero key, bank %0d alone", bank));
       end
       check_counters("DR-6 zero key, bank by bank");
       check_log("DR-6 zero key, bank by bank");
