@@ -64,6 +64,12 @@ handoff_run = mkdir -p $(3)/logs && ( $(handoff_env) /usr/bin/time -f "$(2) %e s
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) handoff-clean
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
+# SIGN-OFF FILES
+# The parasitics check and the manifest read the revision's sign-off runs, so
+# they wait for each run's status, and a run that left no file stops them.
+$(SIGNOFF_OUT)/%/report.json $(SIGNOFF_OUT)/%/parasitics/SS.spef $(SIGNOFF_OUT)/%/parasitics/FF.spef: $(SIGNOFF_OUT)/%.status
+	@test -f $@ || { echo "$@: the sign-off run left no such file"; exit 1; }
+
 # SEQUENTIAL LIBERTY
 # Run-time copies without 'when' on the clock gates' clock arcs, as for flat
 # timing (scripts/flat_timing.tcl gives the reason).
@@ -93,7 +99,7 @@ $(call handoff_dir,$(1))/netlist/$(2).v: $(call signed,$(call handoff_dir,$(1))/
 # Extracted with sign-off's rules, and compared with the sign-off run's own
 # files where that run read this database.
 $(call handoff_dir,$(1))/spef/$(2)_slow.spef $(call handoff_dir,$(1))/spef/$(2)_fast.spef $(call handoff_dir,$(1))/reports/spef_$(2).rpt &: \
-  $(call signed,$(call handoff_dir,$(1))/spef/$(2)_slow.spef,$(call handoff_dir,$(1))/db/$(2).odb flow/handoff/extract.tcl flow/handoff/spef_check.py flow/handoff/common.py $(wildcard $(addprefix $(call handoff_signoff,$(1),$(2))/,report.json parasitics/SS.spef parasitics/FF.spef)),$(handoff_env) $(call handoff_signoff,$(1),$(2)))
+  $(call signed,$(call handoff_dir,$(1))/spef/$(2)_slow.spef,$(call handoff_dir,$(1))/db/$(2).odb flow/handoff/extract.tcl flow/handoff/spef_check.py flow/handoff/common.py $(addprefix $(call handoff_signoff,$(1),$(2))/,report.json parasitics/SS.spef parasitics/FF.spef),$(handoff_env) $(call handoff_signoff,$(1),$(2)))
 	@mkdir -p $(call handoff_dir,$(1))/spef $(call handoff_dir,$(1))/reports
 	@$$(call handoff_run,HANDOFF_ODB=$(call handoff_dir,$(1))/db/$(2).odb HANDOFF_SLOW=$(call handoff_dir,$(1))/spef/$(2)_slow.spef \
 	  HANDOFF_FAST=$(call handoff_dir,$(1))/spef/$(2)_fast.spef $(OPENROAD) -no_init -exit flow/handoff/extract.tcl,extract_$(2),$(call handoff_dir,$(1)))
@@ -205,7 +211,7 @@ $(call handoff_dir,$(1))/budgets/emt_bank_port_budgets.csv: \
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,$(PYTHON) flow/handoff/budgets.py $(call handoff_budget_args,$(1)) --output $$@,budgets,$(call handoff_dir,$(1)))
 
-$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py flow/handoff/common.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_COMPARED))
+$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py flow/handoff/common.py $(call handoff_signoff,$(1),emt_bank)/report.json $(call handoff_signoff,$(1),almonte_emt)/report.json,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_COMPARED))
 	@$$(call handoff_run,$(PYTHON) flow/handoff/manifest.py --folder $(call handoff_dir,$(1)) --revision $(1) \
 	  --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
 	  --input bank_database=$(call handoff_flow,$(1),emt_bank)/final.odb --input top_database=$(call handoff_flow,$(1),almonte_emt)/final.odb \
