@@ -120,10 +120,12 @@ signoff-bank-943: $(SIGNOFF_OUT)/emt_bank_943.status
 signoff-top-943: $(SIGNOFF_OUT)/almonte_emt_943.status
 	$(call signoff_verdict,almonte_emt_943)
 
-# Flat timing reads the netlists and parasitics of both levels' runs.
-own-checks: $(BANK_PLACED) $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status $(SIGNOFF_OUT)/almonte_emt.status
+# Flat timing reads the netlists and parasitics of both levels' runs. The
+# bank's floorplan check judges its utilization on the placed bank, and the Vt
+# mix of both levels is read on the routed databases.
+own-checks: $(BANK_PLACED) $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb $(SIGNOFF_OUT)/emt_bank.status $(SIGNOFF_OUT)/almonte_emt.status
 	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix fourstate scan-shift flat-timing \
-	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb
+	  CHECK_TOP_ODB=$(TOP_BUILD)/final.odb VT_MIX_BANK=$(BANK_BUILD)/final.odb
 
 # The layout pictures committed under runs/, made small from the flows' own
 # placement and route pictures
