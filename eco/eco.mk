@@ -11,6 +11,10 @@ ECO_TOP := $(ECO_BUILD)/almonte_emt
 # the top's bank views carry their own error, so each round keeps 10 ps.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 10
+# The top's setup margin covers the bank views' optimism on paths that leave
+# a bank: flat timing at 943 ps read u_bank6/rsp_hit to merged_data[13] at
+# -2.8 ps, where the top's sign-off, timed on the views, read +5.6 ps.
+ECO_TOP_SETUP_MARGIN ?= 15
 ECO_BANK_VIEWS := $(ECO_BANK)/views/emt_bank.lef $(foreach corner,slow fast typical,$(ECO_BANK)/views/emt_bank_$(corner).lib)
 
 ECO_GRT_ADJUSTMENT ?= 0.25
@@ -67,8 +71,8 @@ $(ECO_BANK)/views/emt_bank.lef: $(call signed,$(ECO_BANK)/views/emt_bank.lef,$(E
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) $(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,$(ECO_BANK),view_lef)
 
 # TOP
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_env))
-	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) \
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_env) ECO_TOP_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN))
+	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
 	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef \
 	  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
 	  BANK_FAST_LIB=$(ECO_BANK)/views/emt_bank_fast.lib \
