@@ -69,6 +69,17 @@ foreach inst [$block getInsts] {
 # The hold margin covers the 4 to 6 ps by which a block's hold paths read
 # worse in flat timing than alone, and the shift paths' own margin.
 remove_fillers
+
+# A setup repair on the routed database swaps masters, which stops with
+# signal 11 in the global router (GlobalRouter::addDirtyNet) unless the router
+# is in its incremental mode. The mode is started only where setup is short of
+# the margin, so a level that meets it keeps the round that it had.
+set incremental [expr {[sta::worst_slack -scene slow -max] < $::env(ECO_SETUP_MARGIN)}]
+if {$incremental} {
+  set_routing_layers {*}$layers
+  set_global_routing_layer_adjustment $adjusted $::env(ECO_GRT_ADJUSTMENT)
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -86,6 +97,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$incremental} {
+  global_route -end_incremental
+}
 
 # CHANGED CELLS AND NETS
 set added 0
