@@ -99,6 +99,57 @@ bridge. Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Setup
 is checked at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow and
 fast corners.
 
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock reaches every sink of the block through the block's own
+trees, so the chip balances its clock to the block's ports against the
+insertion delays below. Each port budget counts from the mean arrival at the
+top's registers of that clock (the reference in the table), which is the figure
+to balance to. The trees are the same in both modes, because scan shift only
+opens the clock gates, so the ``shift`` figures equal the ``func`` ones. The ECO
+revision added hold buffers only, and its trees are those of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 30 26
+
+   * - Clock
+     - Corner
+     - Mean arrival at the top's registers
+     - Insertion, every sink of both levels
+     - Skew, every sink
+   * - ``clk``
+     - SS
+     - 516.9 ps
+     - 466.4 to 623.7 ps (18,560 sinks, 16,904 in the banks)
+     - 157.3 ps
+   * - ``clk``
+     - FF
+     - 307.5 ps
+     - 278.7 to 398.7 ps
+     - 120.0 ps
+   * - ``clk_reg``
+     - SS
+     - 132.7 ps
+     - 128.9 to 136.0 ps (88 sinks, top only)
+     - 7.1 ps
+   * - ``clk_reg``
+     - FF
+     - 77.7 ps
+     - 77.0 to 78.6 ps
+     - 1.6 ps
+
+The figures come from flat timing of the base revision (``make flat-timing``,
+every sink of the top and of the eight banks with their own parasitics) in run
+release_1, and equal those of top_signoff_4. The bank's sinks sit later than
+the top's because the bank's tree starts at its clock pin, and the skew between
+the levels is timed in flat timing and in the sign-off command's port budgets.
+The sign-off command reads the skew of ``clk`` among the top's own sinks as
+92.7 ps, and the spread of arrival over the registers on port paths as 47.3 ps,
+within its bar of 5% of the period (``clock_skew_ns`` and ``port_skew_ns`` of
+release_1).
+
 Reset sequencing
 ----------------
 
@@ -171,8 +222,9 @@ port on the south edge.
 No chain crosses a clock domain. In shift both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1, and in function both are held at 0. The
 lengths are those of the chain listings that the placement stage of each level
-writes (``scan_chains.txt``) for the 2:1 top and the bank of bank_signoff_3, and
-the longest chain takes 552 shift cycles. Scan shift and capture write the
+writes (``scan_chains.txt``) in run release_1, and the longest chain takes 552
+shift cycles. ``make scan-shift`` flushed every chain of the final netlists of
+both revisions with no miss. Scan shift and capture write the
 SRAMs, so the table must be cleared by ``rst_n`` after a scan test (see the
 interface note, Ports).
 
@@ -184,17 +236,49 @@ with the eight banks in two rows of four and a 12 um spine between them. The wes
 169 um of the die hold the top's logic. The lookup pins are on the west edge at
 the spine's height (y 151.5 to 165.6 um), and every other pin is on the south
 edge, the register port, clocks, resets and test pins under the west strip and
-the bank chains' scan pins under their banks. The block routes on M1 to M7 and
-its power grid ends in M7 straps, a VDD and VSS pair every 2.7 um, so the chip's
-grid connects from the layers above M7. Sign-off feeds the M7 straps where M8
-straps every 21.6 um would cross them.
+the bank chains' scan pins under their banks. The block routes on M1 to M7. The
+pin order of each level, with layer, edge and location read from the
+databases, is among the hand-off views.
 
 A keep-out of 25 x 25 um at the north-east corner is left free of cells and of
 every routing layer from M1 to M7 for the chip's process and thermal monitor.
 
-The block's static IR drop limit of 3% per rail is measured from its own supply
-pins (2.0% inside the banks and 1.0% in the top's grid). The drop in the chip's
-grid up to those pins is outside it.
+Power grid
+~~~~~~~~~~
+
+The block's grid ends in upright M7 straps, 0.544 um wide, with a VDD and VSS
+pair every 2.7 um across the whole die. The chip's grid connects from M8 and
+above. The block's IR analysis takes M8 straps every 21.6 um, so it feeds every
+M7 strap at points 21.6 um apart (3,501 points a rail, listed in the top's power
+configuration). A coarser M8 pitch raises the drop in the block.
+
+Inside, the grid has M1 and M2 rails, M5 straps every 10.8 um and M6 straps
+every 10.8 um, and both every 5.4 um over the west strip, where the top's
+logic draws its current. The banks bring their supply up to M6 pins, and the
+top's M7 straps cross them.
+
+The static IR drop limit is 3% per rail, measured from the block's M7 straps,
+of which 2.0% is allowed inside the banks and 1.0% in the top's grid. The drop
+in the chip's grid up to the straps is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Share
+     - Base (980 ps)
+     - ECO (943 ps)
+   * - ``emt_bank``
+     - 2.0%
+     - 0.35%
+     - 0.35%
+   * - ``almonte_emt``, top grid
+     - 1.0%
+     - 0.95% (6.65 mV)
+     - 0.97% (6.79 mV)
+
+The figures are the worst of VDD and VSS in the sign-off runs of release_1.
 
 Hand-off views
 --------------
@@ -234,9 +318,13 @@ the script and make rule of every file.
 
 The models reproduce the block's timing without derate, with the late
 clock-to-output delay only and no input driver. Against the block's own
-sign-off timing at the same corner they were optimistic by up to 86 ps (early
-clock-to-output at SS) in the trial build on the 1.59:1 top, and the chip's timing must add such a margin. No port's
-timing cone in the models passes through an SRAM. The SRAMs have a
-typical-only Liberty, which the flow derates by 10%, so every figure inside a
-bank that rests on an SRAM path is an estimate.
-
+sign-off timing at the same corner they are optimistic by up to 39.1 ps for
+input hold, 32.3 ps for input setup, 54.8 ps for late outputs and 143.4 ps for
+early outputs (``lkp_rsp_tag[0]`` at SS), in the base views of run release_1
+(``reports/model_vs_sta.rpt``, which gives every compared port in both modes
+at SS and FF). The chip's timing must add its own derate, and must time hold
+at the receivers of the lookup result against the early figures of that
+report, not against the model's single arc. No port's timing cone in the
+models passes through an SRAM. The SRAMs have a typical-only Liberty, which
+the flow derates by 10%, so every figure inside a bank that rests on an SRAM
+path is an estimate.

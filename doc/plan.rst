@@ -559,7 +559,10 @@ connects it.
      -
 
 The standard-cell power comes from the activity of the sustained workload run
-(``+test=workload``) and is to be filled in from the sign-off IR analysis.
+(``+test=workload``). The sign-off power analysis of the release build
+(release_1) read 55.5 mW a bank, of which 51.4 mW in its SRAMs, and 451.2 mW
+for the whole block, of which 443.8 mW in the eight banks, so the top's own
+cells draw about 7 mW.
 
 West strip grid
 ~~~~~~~~~~~~~~~

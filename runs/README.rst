@@ -197,6 +197,56 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 
+   * - `top_signoff_5 <top_signoff_5.rst>`_
+     - almonte_emt, ECO revision on the 2:1 top
+     - whole sign-off run on top_eco_2, SIGNOFF PASS at 943 ps with its record written
+     - 
+     - +5.6 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 2,213.2 um2
+   * - `release_1 <release_1.rst>`_
+     - emt_bank
+     - release build from an empty build, SIGNOFF PASS (release bars)
+     - +35.7 ps
+     - 
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 1,929.4 um2
+   * - `release_1 <release_1.rst>`_
+     - almonte_emt
+     - release build, SIGNOFF PASS (release bars)
+     - +35.2 ps
+     - 
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 2,213.1 um2
+   * - `release_1 <release_1.rst>`_
+     - emt_bank, ECO revision
+     - release build, ECO round, SIGNOFF PASS at 943 ps (release bars)
+     - 
+     - +20.2 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 1,933.0 um2
+   * - `release_1 <release_1.rst>`_
+     - almonte_emt, ECO revision
+     - release build, ECO round, SIGNOFF PASS at 943 ps (release bars); own flat timing fails one endpoint by 2.8 ps
+     - 
+     - +5.6 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 2,213.2 um2
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

@@ -39,6 +39,6 @@ change. The two hold buffers bring the paths under the 10 ps margin; the round
 routes every signal net again when any cell changes. The "after" figures come
 from the round's own extraction, not from the sign-off command.
 
-Not run: the whole sign-off of the revision (``make signoff-top-943``), its IR
-drop and DRC, flat timing at 943 ps and the rest of ``own-checks-eco``. The
-revision stays in ``signoff/pending`` until that run passes.
+The revision's whole sign-off ran afterwards on this round (top_signoff_5,
+SIGNOFF PASS once its record was written) and in the release build release_1,
+which remade the round from an empty build.

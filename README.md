@@ -14,54 +14,53 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**Not signed off.** The base revision at 980 ps is signed off at both levels:
-the bank passes the whole sign-off command (SIGNOFF PASS, bank_signoff_3), and
-the top, re-floorplanned to the chip's 2:1 slot (633.96 x 316.98 um), passes it
-too (SIGNOFF PASS, top_signoff_4). The bank's ECO
-revision passes at 943 ps (SIGNOFF PASS, bank_signoff_3, 50 hold buffers). The
-top's ECO round at 943 ps on the 2:1 top added 2 hold buffers (top_eco_2), but
-the revision's whole sign-off run has not been made, so the second revision is
-not signed off (signoff/pending). No `make signoff` has
-yet run end to end from an empty build.
+**Not yet released.** The base revision is signed off, and the ECO revision has
+one open item. One `make -k -j3 signoff handoff SIGNOFF_ARGS=--release` from an
+empty build (run release_1, from the files of commit e73c645) gave SIGNOFF
+PASS under the release bars at all four configurations: the bank and the top
+at 980 ps (1.02 GHz) and the ECO revision of both at 943 ps (1.06 GHz). Every
+own check of the base passed, and so did every own check of the ECO revision
+but flat timing at 943 ps, which fails one endpoint by 2.8 ps at SS
+(`u_bank6/rsp_hit` to `merged_data[13]`, across the bank's edge), listed in
+`signoff/pending`. The top's sign-off, timed on the bank's views, reads that
+path at +5.6 ps. A new ECO round of the top with a 15 ps setup margin
+(top_eco_3) is being made in the same build. The build's databases of both
+levels and both ECO rounds are byte-identical (final DEF and netlists) to
+those of the stage-by-stage build that made the earlier records.
 
 The RTL is frozen at commit 1082aab, the last RTL change (the bridge waits for
 `rst_reg_n`, found by the four-state run, DR-16). Any later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
-Open items, each with its figure, are listed in `signoff/pending` and under
-Known weaknesses.
-
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in runs/), made
-with the RTL of commit 1082aab. The top's figures come from the scripts of
-commit f4655cd and the make settings of the commit that records them; the
-bank's databases were made by earlier scripts that give byte-identical
-results (bank_signoff_3).
+Every figure comes from run release_1 (record `runs/release_1.rst`), made from
+the files of commit e73c645 with the RTL of commit 1082aab, unless the last column
+names another run. The sign-off figures are those of the command's own
+report (`build/signoff/NAME/report.json`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lookups per 16 cycles | at least 15 | 15 | bench `+test=workload`, sign-off bench check |
-| Latency, request to result | at most 13 cycles | 10 | bench `+test=workload` |
-| Bank signed off at 980 ps | SIGNOFF PASS | PASS: setup +35.7 ps (SS), hold +4.8 ps (FF) | bank_signoff_3 |
-| Bank signed off at 943 ps (ECO) | SIGNOFF PASS, at most 4% of cells touched | PASS: setup +20.2 ps, hold +6.9 ps, 50 cells added (0.43% by the own count) | bank_signoff_3 |
-| Top signed off at 980 ps | SIGNOFF PASS | PASS: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, 0 router markers | top_signoff_4 |
-| Top signed off at 943 ps (ECO) | SIGNOFF PASS, at most 4% of cells touched | round made (2 hold buffers, 0.01%; setup +5.6 ps, hold +9.5 ps on the round's own extraction); the revision's sign-off not yet run | top_eco_2 |
-| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | every endpoint of both levels judged, 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers, inputs +9.8 ps and outputs +51.2 ps hold at FF | top_signoff_4 (make flat-timing) |
-| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | top_signoff_4 (make scan-shift) |
-| Four-state run, no unknown control output after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | top_signoff_4 (make fourstate) |
-| SLVT share | at most 35% per level | bank 0.49% routed, top 14.35% routed | bank_signoff_3, top_signoff_4 (make vt-mix) |
-| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) worst of VDD and VSS | bank_signoff_3, top_signoff_4 |
-| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | bank_signoff_3, top_signoff_4 (goals) |
-| Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | bank_place_1, make floorplan-check-bank |
-| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | top_place_4, make floorplan-check-top |
-| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | top_place_4 |
-| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | top_place_4 |
-| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 (sign-off routing checks) | bank_signoff_3, top_signoff_4 |
-| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank routed, 15,787 at the top routed | bank_signoff_3, top_signoff_4 |
-| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20, top 30/30 and 19/20 | bank_signoff_3, top_signoff_4 |
-| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | sign-off coverage check |
-| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank_signoff_3, top_signoff_4 |
+| Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
+|---|---|---|---|---|
+| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +20.2 ps, hold +6.9 ps | release_1 |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps | PASS, 31 checks: setup +5.6 ps (SS), hold +9.2 ps (FF), clock skew 92.2 ps | release_1 |
+| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 2 added (0.01%) | release_1 (`make eco-count`) |
+| Lookups per 16 cycles | at least 15 | 15 | 15 | bench `+test=workload` |
+| Latency, request to result | at most 13 cycles | 10 | 10 | bench `+test=workload` |
+| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 1 failing: setup -2.8 ps (SS) at `merged_data[13]`, across the edge of `u_bank6`; hold +4.2 ps (FF) between registers, +3.0 ps at inputs | release_1 (`make flat-timing`) |
+| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_1 (`make scan-shift`) |
+| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_1 (`make fourstate`) |
+| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.35% | release_1 (`make vt-mix`) |
+| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.38%, top 0.97% (6.79 mV) | release_1 |
+| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_1 (goals) |
+| Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_1 (`make floorplan-check-bank`) |
+| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_1 (`make floorplan-check-top`) |
+| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | top_place_4 |
+| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | release_1 (floorplan check, hand-off LEF check) |
+| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | release_1 (sign-off routing) |
+| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,789 at the top | release_1 |
+| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20, top 30/30 and 19/20 | bank 29/30 and 19/20, top 30/30 and 19/20 | release_1 |
+| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | release_1 |
+| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_1 |
 
 The specification's cell ceiling of 24,000 a bank is twice the corrected planned
 size of about 12,000. The first synthesis at the largest allowed size (`WAYS` =
@@ -92,18 +91,25 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- The top's ECO round at 943 ps has run on the 2:1 top (top_eco_2), but the
-  revision's sign-off and the own checks on it are still to run
-  (`make signoff-top-943 own-checks-eco`). The record top_eco_1 belongs to
-  the 1.59:1 top.
-- No `make signoff` has run end to end from an empty build. The figures come
-  from stage-by-stage runs in one build, and the bank's ECO database was made
-  by an older copy of `eco/repair_943.tcl`; the current script gives
-  byte-identical bank outputs (final.def, final.v and its report), but a clean
-  run has not been seen.
+- release_1 was not one uninterrupted make. The first invocation stopped at
+  the bank's sign-off, because the command refuses `--record` under
+  `--release`, and make was started again in the same build. Two later
+  commits were taken into the checkout while it ran, the testbench change
+  before any sign-off run but the bank's, and the top's ECO record before the
+  top's runs, and the bank's sign-off was then run again on its own. The record
+  gives the times and commits.
+- Some review findings in the flow scripts are not mended, because each edit
+  changes a stage's signature and reruns both levels' routes and ECO rounds:
+  `flow/almonte_emt/closure.tcl` repeats the lock-place-unlock of routed cells
+  of `eco/repair_943.tcl` and the router-marker count of
+  `flow/common/route.tcl`, and reads its constraints through a twin of the
+  common procedure; `flow/almonte_emt/cts.tcl` takes a leaf buffer's output
+  net twice; one comment line of `closure.tcl` is over-long.
 - Each top stage's signature holds all of the top's settings, so a change of
   any top setting (a margin, say) makes the whole top run again from
   synthesis, with the same result for the stages it does not touch.
+  `signoff/pending` is not among the sign-off runs' inputs, so a changed
+  pending row does not rerun them.
 - Two bank mutants and one top mutant survive. Each changes a bank output only
   while the bank is held by reset and its clearing sweep (`beat_s2` and
   `st_dropped` at the bank, `st_uncorrectable` of `u_bank6` at the top). The
@@ -111,10 +117,18 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   until the first slot after the sweep, so no test at the top's ports can see
   them. The interface note's rule that a bank returns zeros in any cycle
   without a lookup or a beat has no check at the bank's own pins.
-- The hand-off models (`make handoff`) carry no OCV derate and write late
-  clock-to-output arcs only; against the block's own sign-off timing they are
-  optimistic by up to 86 ps (early clock-to-output at SS). They have been built
-  on the ECO revision and the 1.59:1 top, not yet on the 2:1 top.
+- A few sections of the errors test expect a fixed result for a random key.
+  If the key falls in a bucket where an earlier section left an uncorrectable
+  way, the check fails: the errors run fails with `+seed=29` at 0.98 ns, and
+  with Verilator seed 2 and `+seed=2` at 0.943 ns. No run of the sign-off
+  command passes `+seed` to the errors run, and every start that it draws
+  passes.
+- The hand-off models carry no OCV derate and one clock-to-output arc an
+  output (the late one). Against the block's own sign-off timing at the same
+  corner they are optimistic by up to 143.4 ps for early outputs
+  (`lkp_rsp_tag[0]` at SS) and 54.8 ps for late ones (release_1,
+  `reports/model_vs_sta.rpt` of the base views), which the chip's timing must
+  allow for.
 - The top keeps its own scan stitcher: the common one cannot split chains by
   clock domain, numbers chains from 0 and ends them at the north edge.
 - A bank holds one log entry, and its lost-event count stops at 15 between
@@ -156,6 +170,21 @@ and xvfb and ImageMagick (`convert`) for the layout pictures.
                            # and the own checks of both revisions
     make stage-times       # wall time and memory of every stage and run
 
+The release build is
+
+    make -k -j3 signoff handoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=6
+
+which runs the sign-off command under the release bars at all four
+configurations and compares its figures with `runs/signoff.csv`. The command
+refuses `--record` in a release run, so a record is written by a run of its
+own (`SIGNOFF_ARGS_NAME=--record`, say `SIGNOFF_ARGS_almonte_emt_943=--record`).
+
+`make handoff` writes the views of each revision to `build/handoff/base` and
+`build/handoff/eco943`, each with a `MANIFEST.rst` that lists every file with
+the script and make target that wrote it (the views are listed in the
+integration notes, Hand-off views). It reads the routed databases and waits
+for the revision's sign-off runs.
+
 Each level runs at a pinned thread count (`BANK_FLOW_THREADS` 4,
 `TOP_FLOW_THREADS` 8, `ECO_FLOW_THREADS` 8, `SIGNOFF_THREADS` 4 jobs), so that a
 rebuild repeats exactly. A stage is redone when the content of its inputs or
@@ -173,5 +202,6 @@ It runs `make ci`: the model's and the design files' tests, the own checks' bad 
 bank's flow through global placement, `signoff run --early` on the placed bank
 and on the top's netlist (synthesized against a budget view of the placed
 bank), and the floorplan and Vt checks of the placed bank. It passed on a clean
-clone of commit af6c6c7 with an empty HOME, in 487 s on 6 cores. The later
-commits change the sign-off runs' make signatures and documents.
+clone of commit e73c645 with an empty HOME and no other environment, in 457 s
+on 15 cores shared with the release build. The later commits change documents
+and records only.
