@@ -203,5 +203,5 @@ bank's flow through global placement, `signoff run --early` on the placed bank
 and on the top's netlist (synthesized against a budget view of the placed
 bank), and the floorplan and Vt checks of the placed bank. It passed on a clean
 clone of commit e73c645 with an empty HOME and no other environment, in 457 s
-on 15 cores shared with the release build. The later commits change documents
-and records only.
+on 15 cores shared with the release build, and on a clean clone of commit
+ceb573c in 501 s.
