@@ -108,7 +108,9 @@ insertion delays below. Each port budget counts from the mean arrival at the
 top's registers of that clock (the reference in the table), which is the figure
 to balance to. The trees are the same in both modes, because scan shift only
 opens the clock gates, so the ``shift`` figures equal the ``func`` ones. The ECO
-revision added hold buffers only, and its trees are those of the base.
+revision changed data-path cells only (hold buffers and Vt swaps), and its
+trees are those of the base: flat timing at 943 ps read ``clk`` at 466.9 to
+623.2 ps at SS and 279.1 to 398.3 ps at FF (top_eco_3).
 
 .. list-table::
    :header-rows: 1

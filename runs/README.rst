@@ -239,11 +239,21 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 1,933.0 um2
    * - `release_1 <release_1.rst>`_
      - almonte_emt, ECO revision
-     - release build, ECO round, SIGNOFF PASS at 943 ps (release bars); own flat timing fails one endpoint by 2.8 ps
+     - release build, ECO round of top_eco_2, SIGNOFF PASS at 943 ps (release bars); own flat timing fails one endpoint by 2.8 ps
      - 
      - +5.6 ps
      - 0
      - +9.2 ps
+     - 0
+     - 0
+     - 2,213.2 um2
+   * - `top_eco_3 <top_eco_3.rst>`_
+     - almonte_emt, ECO revision
+     - ECO round with a 15 ps setup margin in the release build, SIGNOFF PASS at 943 ps (release bars), own checks passing
+     - 
+     - +15.5 ps
+     - 0
+     - +9.0 ps
      - 0
      - 0
      - 2,213.2 um2

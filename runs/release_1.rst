@@ -40,6 +40,11 @@ How the run went
 - 07:36, commit 134590b (a 15 ps setup margin for the top's ECO round) was
   pulled and make started again; the top's round stopped with signal 11 in
   its first setup move (run top_eco_3 gives the cause and the fix).
+- 07:38, commit 8ba5dde (the ECO script's fix) was pulled and make started
+  again. The bank's round ran again and came out unchanged, so the bank's
+  943 ps sign-off was not rerun. The top's round (top_eco_3), its sign-off,
+  both sets of own checks and the hand-off views of both revisions followed,
+  and make ended at 09:12 with exit 0.
 
 Reproducibility
 ---------------
@@ -66,13 +71,14 @@ top_eco_2 (first 16 hex digits of the SHA-256 of ``final.def`` and
      - 61df68697afc7562
    * - ``eco/emt_bank/final.v``
      - 79cc0d5f7c891e20
-   * - ``eco/almonte_emt/final.def``
+   * - ``eco/almonte_emt/final.def``, round of top_eco_2
      - c4f67d724bb71635
-   * - ``eco/almonte_emt/final.v``
+   * - ``eco/almonte_emt/final.v``, round of top_eco_2
      - 8ed15eb2ba8efab8
 
 So the bank's ECO database, which was first made by an older copy of
-``eco/repair_943.tcl``, is what the current script makes.
+``eco/repair_943.tcl``, is what the current script makes. The top's round was
+then replaced by the round of top_eco_3, which has no earlier twin.
 
 Verdicts
 --------
@@ -113,6 +119,13 @@ Verdicts
      - +5.6 ps
      - +9.2 ps
      - 0.97% (6.79 mV)
+     - 15,789
+     - 457.1 mW
+   * - ``almonte_emt_943``, round of top_eco_3
+     - SIGNOFF PASS, 31 checks
+     - +15.5 ps
+     - +9.0 ps
+     - 0.97% (6.78 mV)
      - 15,789
      - 457.1 mW
 
@@ -157,6 +170,29 @@ The ECO round repaired setup to a 0 ps margin only, and no change was made on
 this path. The next round takes a setup margin of 15 ps at the top
 (top_eco_3). Every hold and every other setup endpoint passed, the worst hold
 +3.0 ps at the inputs (FF).
+
+On the round of top_eco_3 every own check of the ECO revision passed::
+
+    VTMIX emt_bank SLVT 0.49% of 11814 standard cells in build/eco/emt_bank/final.odb, limit 35%: PASS
+    emt_bank floorplan check: PASS
+    VTMIX almonte_emt SLVT 14.38% of 15789 standard cells in build/eco/almonte_emt/final.odb, limit 35%: PASS
+    almonte_emt floorplan check: PASS
+    SCAN PASS            (bank and top, 0 misses)
+    ECOCOUNT emt_bank 50 of 11764 standard cells changed (0.43%), limit 4%: PASS
+    ECOCOUNT almonte_emt 8 of 15787 standard cells changed (0.05%), limit 4%: PASS
+    FLAT PASS            (setup +7.1 ps SS, hold +4.2 ps FF between registers, +2.9 ps at inputs)
+
+The base's own checks ran again in the same make, with the bank's Vt mix on
+the routed bank (0.49%), and passed.
+
+Hand-off
+--------
+
+The last make built the views of both revisions after their sign-off runs.
+Each revision's SPEF of both levels is equal, apart from the date, to the
+sign-off run's own, and each manifest reads both runs' verdicts as PASS. The
+models' largest optimism against the block's own timing is 143.4 ps (base) and
+142.0 ps (ECO) for early outputs, at ``lkp_rsp_tag[0]`` at SS.
 
 Wall time
 ---------
@@ -213,6 +249,7 @@ Not covered
 
 - The stages' outputs were compared with the earlier build by file digest,
   not by a second release build.
-- The hand-off views of this make were built before the sign-off runs, so
-  their SPEF was not compared with sign-off's and the manifests read no
-  verdict. The next make remakes them.
+- The runs' sequence was not one uninterrupted make (above), and the top's
+  ECO round of top_eco_3 was made in this build only.
+- Wall times of the last make are not in the table: the top's round took
+  1,659 s and its sign-off 2,769 s at 8 jobs.

@@ -14,19 +14,24 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**Not yet released.** The base revision is signed off, and the ECO revision has
-one open item. One `make -k -j3 signoff handoff SIGNOFF_ARGS=--release` from an
-empty build (run release_1, from the files of commit e73c645) gave SIGNOFF
-PASS under the release bars at all four configurations: the bank and the top
-at 980 ps (1.02 GHz) and the ECO revision of both at 943 ps (1.06 GHz). Every
-own check of the base passed, and so did every own check of the ECO revision
-but flat timing at 943 ps, which fails one endpoint by 2.8 ps at SS
-(`u_bank6/rsp_hit` to `merged_data[13]`, across the bank's edge), listed in
-`signoff/pending`. The top's sign-off, timed on the bank's views, reads that
-path at +5.6 ps. A new ECO round of the top with a 15 ps setup margin
-(top_eco_3) is being made in the same build. The build's databases of both
-levels and both ECO rounds are byte-identical (final DEF and netlists) to
-those of the stage-by-stage build that made the earlier records.
+**Release 1.0, signed off at both revisions** (git tag `release-1.0`, on the
+commit that carries this README). In the release build release_1, made from an
+empty build with `make -k -j3 signoff handoff SIGNOFF_ARGS=--release`, the
+sign-off command gave SIGNOFF PASS under the release bars at all four
+configurations: the bank and the top at 980 ps (1.02 GHz) and the ECO
+revision of both at 943 ps (1.06 GHz). Every own check passed on both
+revisions, and `make handoff` built the views of both after their sign-off
+runs. The build's databases of both levels and of the bank's ECO round are
+byte-identical (final DEF and netlists) to those of the stage-by-stage build
+that made the earlier records. Nothing is open in `signoff/pending`.
+
+The build's inputs are the files of commit 8ba5dde: its last make found every
+stage made earlier in the build (from bf4f514 on) up to date by the content of
+its inputs, and the bank's ECO round, whose script had changed, ran again with
+the same result. The top's ECO round of that build (top_eco_2) failed flat timing at 943 ps by
+2.8 ps at one endpoint, and was replaced by a round with a 15 ps setup margin
+(top_eco_3). How the build ran, with its restarts, is in the record and under
+Known weaknesses.
 
 The RTL is frozen at commit 1082aab, the last RTL change (the bridge waits for
 `rst_reg_n`, found by the four-state run, DR-16). Any later RTL change needs a
@@ -35,22 +40,22 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and measured results
 
 Every figure comes from run release_1 (record `runs/release_1.rst`), made from
-the files of commit e73c645 with the RTL of commit 1082aab, unless the last column
+the files of commit 8ba5dde with the RTL of commit 1082aab, unless the last column
 names another run. The sign-off figures are those of the command's own
 report (`build/signoff/NAME/report.json`).
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +20.2 ps, hold +6.9 ps | release_1 |
-| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps | PASS, 31 checks: setup +5.6 ps (SS), hold +9.2 ps (FF), clock skew 92.2 ps | release_1 |
-| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 2 added (0.01%) | release_1 (`make eco-count`) |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps | PASS, 31 checks: setup +15.5 ps (SS), hold +9.0 ps (FF), clock skew 92.2 ps | release_1, top_eco_3 |
+| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 2 added and 6 Vt-swapped (0.05%) | release_1, top_eco_3 (`make eco-count`) |
 | Lookups per 16 cycles | at least 15 | 15 | 15 | bench `+test=workload` |
 | Latency, request to result | at most 13 cycles | 10 | 10 | bench `+test=workload` |
-| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 1 failing: setup -2.8 ps (SS) at `merged_data[13]`, across the edge of `u_bank6`; hold +4.2 ps (FF) between registers, +3.0 ps at inputs | release_1 (`make flat-timing`) |
+| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +7.1 ps (SS), hold +4.2 ps (FF) between registers, +2.9 ps at inputs (the round of top_eco_2 failed by 2.8 ps) | release_1 (`make flat-timing`) |
 | Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_1 (`make scan-shift`) |
 | Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_1 (`make fourstate`) |
-| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.35% | release_1 (`make vt-mix`) |
-| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.38%, top 0.97% (6.79 mV) | release_1 |
+| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.38% | release_1 (`make vt-mix`) |
+| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.38%, top 0.97% (6.78 mV) | release_1 |
 | Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_1 (goals) |
 | Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_1 (`make floorplan-check-bank`) |
 | Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_1 (`make floorplan-check-top`) |
@@ -96,7 +101,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   `--release`, and make was started again in the same build. Two later
   commits were taken into the checkout while it ran, the testbench change
   before any sign-off run but the bank's, and the top's ECO record before the
-  top's runs, and the bank's sign-off was then run again on its own. The record
+  top's runs, and the bank's sign-off was then run again on its own. After
+  flat timing failed on the top's first ECO round, the round's setup margin
+  and the ECO script's fix were taken in, and make was started twice more in
+  the same build (the first of them stopped at the round's crash). The record
   gives the times and commits.
 - Some review findings in the flow scripts are not mended, because each edit
   changes a stage's signature and reruns both levels' routes and ECO rounds:
