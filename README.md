@@ -211,5 +211,6 @@ bank's flow through global placement, `signoff run --early` on the placed bank
 and on the top's netlist (synthesized against a budget view of the placed
 bank), and the floorplan and Vt checks of the placed bank. It passed on a clean
 clone of commit e73c645 with an empty HOME and no other environment, in 457 s
-on 15 cores shared with the release build, and on a clean clone of commit
-ceb573c in 501 s.
+on 15 cores shared with the release build, on a clean clone of ceb573c in
+501 s, and on a clean clone of a6f19f0 (the release's files but this
+sentence) in 464 s.
