@@ -71,7 +71,7 @@ SIGNOFF_THREADS ?= 4
 # SIGNOFF_ARGS_NAME to one run only, outside its signature (--record, say), so
 # that a later make does not run it again for the argument alone.
 SIGNOFF_ARGS ?=
-SIGNOFF_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/vectors/* constraints/*.sdc) design.json
+SIGNOFF_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/vectors/* constraints/*.sdc) design.json signoff/pending
 
 # $(1) configuration
 define signoff_run

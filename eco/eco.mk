@@ -7,21 +7,30 @@
 ECO_BUILD ?= build/eco
 ECO_BANK := $(ECO_BUILD)/emt_bank
 ECO_TOP := $(ECO_BUILD)/almonte_emt
+# MARGINS
 # The bank's hold paths read 4 to 6 ps worse in flat timing than alone, and
-# the top's bank views carry their own error, so each round keeps 10 ps.
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 10
-# The top's setup margin covers the bank views' optimism on paths that leave
-# a bank: flat timing at 943 ps read u_bank6/rsp_hit to merged_data[13] at
-# -2.8 ps, where the top's sign-off, timed on the views, read +5.6 ps.
+# the top's bank views carry their own error, so each round keeps 10 ps of
+# hold. The top's setup margin covers the bank views' optimism on paths that
+# leave a bank: flat timing at 943 ps read u_bank6/rsp_hit to merged_data[13]
+# at -2.8 ps, where the top's sign-off, timed on the views, read +5.6 ps.
+ECO_BANK_SETUP_MARGIN ?= 0
+ECO_BANK_HOLD_MARGIN ?= 10
 ECO_TOP_SETUP_MARGIN ?= 15
+ECO_TOP_HOLD_MARGIN ?= 10
 ECO_BANK_VIEWS := $(ECO_BANK)/views/emt_bank.lef $(foreach corner,slow fast typical,$(ECO_BANK)/views/emt_bank_$(corner).lib)
 
 ECO_GRT_ADJUSTMENT ?= 0.25
 
 ECO_FLOW_THREADS ?= 8
 eco_env = TMPDIR=/tmp FLOW_THREADS=$(ECO_FLOW_THREADS) OMP_NUM_THREADS=$(ECO_FLOW_THREADS) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT)
+  ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT)
+# Settings of each level's round, which go into its signature
+eco_bank_settings = FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT) CORNERS="slow fast" \
+  ECO_SETUP_MARGIN=$(ECO_BANK_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_BANK_HOLD_MARGIN)
+eco_top_settings = FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT) \
+  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
+  BANK_FAST_LIB=$(ECO_BANK)/views/emt_bank_fast.lib
 
 # $(1) command, $(2) folder, $(3) log name
 eco_run = mkdir -p $(2) && ( $(eco_env) /usr/bin/time -f "$(3) %e s, %M kB" -o $(2)/$(3).time env \
@@ -52,13 +61,13 @@ eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 ECO_BANK_SPEF := $(SIGNOFF_OUT)/emt_bank/parasitics
 ECO_TOP_SPEF := $(SIGNOFF_OUT)/almonte_emt/parasitics
 
-$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(call signed,$(ECO_BANK)/final.odb,$(BANK_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status,$(eco_env))
-	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) CORNERS="slow fast" \
+$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(call signed,$(ECO_BANK)/final.odb,$(BANK_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status,$(eco_bank_settings))
+	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) $(eco_bank_settings) \
 	  ECO_SPEF_SLOW=$(ECO_BANK_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_BANK_SPEF)/FF.spef \
 	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_BANK),repair)
 	@cat $(ECO_BANK)/eco_943.rpt
 
-$(ECO_BANK)/final.gds: $(call signed,$(ECO_BANK)/final.gds,$(ECO_BANK)/final.def,$(eco_env))
+$(ECO_BANK)/final.gds: $(call signed,$(ECO_BANK)/final.gds,$(ECO_BANK)/final.def,)
 	$(call eco_stream,emt_bank,$(ECO_BANK),$(BANK_PLATFORM),$(BANK_STREAM_LEFS),$(BANK_CELL_GDS))
 
 # Each Liberty view in a session of its own with one corner, as for the base.
@@ -66,21 +75,19 @@ $(ECO_BANK)/views/emt_bank_%.lib: $(ECO_BANK)/final.odb $(BANK_FLOW)/views.tcl c
 	@mkdir -p $(ECO_BANK)/views
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) CORNERS=$* $(OPENROAD) -no_init -exit $(BANK_FLOW)/views.tcl,$(ECO_BANK),view_$*)
 
-$(ECO_BANK)/views/emt_bank.lef: $(call signed,$(ECO_BANK)/views/emt_bank.lef,$(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl,$(eco_env))
+$(ECO_BANK)/views/emt_bank.lef: $(call signed,$(ECO_BANK)/views/emt_bank.lef,$(ECO_BANK)/final.odb $(BANK_FLOW)/abstract.tcl,FLOW_THREADS=$(ECO_FLOW_THREADS))
 	@mkdir -p $(ECO_BANK)/views
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) $(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,$(ECO_BANK),view_lef)
 
 # TOP
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_env) ECO_TOP_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN))
-	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_top_settings))
+	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) $(eco_top_settings) \
 	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef \
-	  BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
-	  BANK_FAST_LIB=$(ECO_BANK)/views/emt_bank_fast.lib \
 	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_TOP),repair)
 	@cat $(ECO_TOP)/eco_943.rpt
 
 ECO_TOP_STREAM_LEFS := $(filter-out $(TOP_BANK_LEF),$(TOP_STREAM_LEFS)) $(ECO_BANK)/views/emt_bank.lef
 ECO_TOP_STREAM_GDS := $(filter-out $(TOP_BANK_GDS),$(TOP_STREAM_GDS)) $(ECO_BANK)/final.gds
 
-$(ECO_TOP)/final.gds: $(call signed,$(ECO_TOP)/final.gds,$(ECO_TOP)/final.def $(ECO_BANK)/final.gds,$(eco_env))
+$(ECO_TOP)/final.gds: $(call signed,$(ECO_TOP)/final.gds,$(ECO_TOP)/final.def $(ECO_BANK)/final.gds,)
 	$(call eco_stream,almonte_emt,$(ECO_TOP),$(PLATFORM_DIR),$(ECO_TOP_STREAM_LEFS),$(ECO_TOP_STREAM_GDS))

@@ -61,6 +61,13 @@ top_env = TMPDIR=/tmp TOP_BUILD=$(TOP_BUILD) TOP_RTL="$(TOP_RTL)" \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
   ROUTE_START_SLACK=$(TOP_ROUTE_START_SLACK)
 
+# Each stage's signature holds the settings that its scripts read, picked
+# from top_env by name.
+top_pick = $(filter $(addsuffix =%,$(1)),$(top_env))
+top_design_settings = $(call top_pick,FLOW_THREADS BANK_LEF BANK_LIB)
+top_corner_settings = $(call top_pick,FLOW_THREADS BANK_LEF BANK_LIB BANK_FAST_LIB FLOW_PERIOD)
+top_repair_settings = $(top_corner_settings) $(call top_pick,GRT_ADJUSTMENT HOLD_MARGIN SETUP_MARGIN)
+
 # Runs one stage with its log and its run time, and shows the end of the log
 # when it fails.
 top_run = echo "top $(2)" && mkdir -p $(TOP_LOGS) && ( $(top_env) /usr/bin/time -f "$(2) %e s, %M kB" -o $(TOP_LOGS)/$(2).time \
@@ -81,7 +88,7 @@ top_budget = $(call top_run,env BUDGET_DIR=$(TOP_BANK_BUDGET) BUDGET_PERIOD=$(TO
 top-bank-budget: $(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank.lib \
   $(TOP_BANK_BUDGET)/emt_bank_fast.lib $(TOP_BANK_BUDGET)/emt_bank_typical.lib
 
-$(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank_slow.lib &: $(call signed,$(TOP_BANK_BUDGET)/emt_bank.lef,$(TOP_BUDGET_DEPS),$(top_env))
+$(TOP_BANK_BUDGET)/emt_bank.lef $(TOP_BANK_BUDGET)/emt_bank_slow.lib &: $(call signed,$(TOP_BANK_BUDGET)/emt_bank.lef,$(TOP_BUDGET_DEPS),$(call top_pick,FLOW_THREADS) BUDGET_PERIOD=$(TOP_BANK_BUDGET_PERIOD))
 	@$(call top_budget,slow)
 
 $(TOP_BANK_BUDGET)/emt_bank_fast.lib $(TOP_BANK_BUDGET)/emt_bank_typical.lib: $(TOP_BANK_BUDGET)/emt_bank_%.lib: $(TOP_BUDGET_DEPS)
@@ -101,31 +108,31 @@ top-report: $(TOP_BUILD)/timing_980.rpt $(TOP_BUILD)/timing_943.rpt
 top-congestion: $(TOP_BUILD)/spine_load.rpt
 top-image: $(TOP_BUILD)/almonte_emt_place.png
 
-$(TOP_BUILD)/synth.v: $(call signed,$(TOP_BUILD)/synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl flow/common/libraries.tcl $(TOP_BANK_LIB),$(top_env))
+$(TOP_BUILD)/synth.v: $(call signed,$(TOP_BUILD)/synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl flow/common/libraries.tcl $(TOP_BANK_LIB),$(call top_pick,SYNTH_DELAY_PS BANK_LIB) TOP_RTL=$(TOP_RTL))
 	@mkdir -p $(TOP_BUILD)
 	@$(call top_run,$(YOSYS) -c $(TOP_FLOW)/synth.tcl,1_synth)
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(call signed,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS),$(top_env))
+$(TOP_BUILD)/2_1_floorplan.odb: $(call signed,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS),$(top_design_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,2_1_floorplan)
 
-$(TOP_BUILD)/2_2_scan.odb: $(call signed,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(TOP_COMMON),$(top_env))
+$(TOP_BUILD)/2_2_scan.odb: $(call signed,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(TOP_COMMON),$(top_design_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/scan.tcl,2_2_scan)
 
-$(TOP_BUILD)/2_floorplan.odb: $(call signed,$(TOP_BUILD)/2_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON),$(top_env))
+$(TOP_BUILD)/2_floorplan.odb: $(call signed,$(TOP_BUILD)/2_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON),$(top_design_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl,2_3_pdn)
 
-$(TOP_BUILD)/3_place.odb: $(call signed,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_COMMON) $(TOP_SDC),$(top_env))
+$(TOP_BUILD)/3_place.odb: $(call signed,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_COMMON) $(TOP_SDC),$(top_design_settings) $(call top_pick,FLOW_PERIOD GPL_TIMING_DRIVEN PLACE_DENSITY))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/place.tcl,3_place)
 
 $(TOP_BUILD)/timing_%.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/report.tcl $(TOP_SDC)
 	@$(call top_run,env REPORT_PERIOD=$* $(OPENROAD) -no_init -exit $(TOP_FLOW)/report.tcl,report_$*)
 
-$(TOP_BUILD)/spine_load.rpt: $(call signed,$(TOP_BUILD)/spine_load.rpt,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl,$(top_env))
+$(TOP_BUILD)/spine_load.rpt: $(call signed,$(TOP_BUILD)/spine_load.rpt,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl $(TOP_COMMON),$(top_design_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/congestion.tcl,congestion)
 
 # The GUI writes no image from a window smaller than the layout, hence the
 # large virtual screen.
-$(TOP_BUILD)/almonte_emt_place.png: $(call signed,$(TOP_BUILD)/almonte_emt_place.png,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl,$(top_env))
+$(TOP_BUILD)/almonte_emt_place.png: $(call signed,$(TOP_BUILD)/almonte_emt_place.png,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl,)
 	@$(call top_run,xvfb-run -a -s "-screen 0 1600x1600x24" $(OPENROAD) -no_init -gui $(TOP_FLOW)/image.tcl,image)
 	test -s $@
 
@@ -142,21 +149,21 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/almonte_emt_route.png
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/4_1_cts.odb: $(call signed,$(TOP_BUILD)/4_1_cts.odb,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACK),$(top_env))
+$(TOP_BUILD)/4_1_cts.odb: $(call signed,$(TOP_BUILD)/4_1_cts.odb,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACK),$(top_corner_settings) $(call top_pick,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_DELAY_STAGES CTS_LEAF_SPAN))
 	@mkdir -p $(TOP_REPORTS)
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/cts.tcl,4_1_cts)
 
-$(TOP_BUILD)/4_cts.odb: $(call signed,$(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_BACK),$(top_env))
+$(TOP_BUILD)/4_cts.odb: $(call signed,$(TOP_BUILD)/4_cts.odb,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl flow/common/steps.tcl $(TOP_BACK),$(top_repair_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/cts_repair.tcl,4_2_cts_repair)
 
-$(TOP_BUILD)/5_1_grt.odb: $(call signed,$(TOP_BUILD)/5_1_grt.odb,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_BACK),$(top_env))
+$(TOP_BUILD)/5_1_grt.odb: $(call signed,$(TOP_BUILD)/5_1_grt.odb,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/grt.tcl flow/common/steps.tcl $(TOP_BACK),$(top_repair_settings))
 	@$(call top_run,$(OPENROAD) -no_init -exit $(TOP_FLOW)/grt.tcl,5_1_grt)
 
 # Route, finish and the stage reports run the scripts that the bank shares,
 # given the level and its folder.
 top_level = FLOW_LEVEL=almonte_emt FLOW_BUILD=$(TOP_BUILD)
 
-$(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/steps.tcl $(TOP_BACK),$(top_env))
+$(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/steps.tcl $(TOP_BACK),$(top_corner_settings) $(call top_pick,ROUTE_START_SLACK) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER))
 	@$(call top_run,env $(top_level) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
 
@@ -166,11 +173,11 @@ $(TOP_BUILD)/5_2_route.odb: $(call signed,$(TOP_BUILD)/5_2_route.odb,$(TOP_BUILD
 # (+5 ps at a margin of 5 before it, -3.5 ps after it), so the margin is 15.
 TOP_CLOSURE_HOLD_MARGIN ?= 15
 
-$(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/closure.tcl flow/common/steps.tcl $(TOP_BACK),$(top_env) $(TOP_CLOSURE_HOLD_MARGIN) $(TOP_MAX_ROUTING_LAYER))
+$(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/closure.tcl flow/common/steps.tcl $(TOP_BACK),$(top_corner_settings) $(call top_pick,GRT_ADJUSTMENT) CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER))
 	@$(call top_run,env CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/closure.tcl,5_3_closure)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_3_closure.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(top_env))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_3_closure.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(call top_pick,FLOW_THREADS))
 	@$(call top_run,env $(top_level) FINISH_FROM=5_3_closure $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
@@ -183,7 +190,7 @@ TOP_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BANK_LEF)
 TOP_STREAM_GDS := $(foreach vt,$(TOP_CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BANK_GDS)
 
-$(TOP_BUILD)/final.gds: $(call signed,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(TOP_BANK_GDS),$(top_env))
+$(TOP_BUILD)/final.gds: $(call signed,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def $(TOP_BANK_GDS),)
 	rm -f $@
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_BUILD)
@@ -193,7 +200,7 @@ $(TOP_BUILD)/final.gds: $(call signed,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	test -s $@
 
-$(TOP_BUILD)/almonte_emt_route.png: $(call signed,$(TOP_BUILD)/almonte_emt_route.png,$(TOP_BUILD)/final.odb $(TOP_FLOW)/route_image.tcl,$(top_env))
+$(TOP_BUILD)/almonte_emt_route.png: $(call signed,$(TOP_BUILD)/almonte_emt_route.png,$(TOP_BUILD)/final.odb $(TOP_FLOW)/route_image.tcl,)
 	rm -f $@
 	@$(call top_run,xvfb-run -a -s "-screen 0 1600x1600x24" $(OPENROAD) -no_init -gui $(TOP_FLOW)/route_image.tcl,route_image)
 	test -s $@

@@ -55,6 +55,12 @@ bank_env = TMPDIR=/tmp BANK_BUILD=$(BANK_BUILD) BANK_RTL="$(BANK_RTL)" \
   SRAM_CLOCK_LEAD=$(BANK_SRAM_CLOCK_LEAD) SETUP_MARGIN=$(BANK_SETUP_MARGIN) HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
   GRT_ADJUSTMENT=$(BANK_GRT_ADJUSTMENT) ROUTE_START_SLACK=$(BANK_ROUTE_START_SLACK)
 
+# Each stage's signature holds the settings that its scripts read, picked
+# from bank_env by name.
+bank_pick = $(filter $(addsuffix =%,$(1)),$(bank_env))
+bank_corner_settings = $(call bank_pick,FLOW_THREADS FLOW_PERIOD) CORNERS=$(BANK_CORNERS)
+bank_repair_settings = $(bank_corner_settings) $(call bank_pick,GRT_ADJUSTMENT HOLD_MARGIN SETUP_MARGIN)
+
 # Runs one stage with its log and its run time, and shows the end of the log
 # when it fails.
 bank_run = mkdir -p $(BANK_LOGS) && ( $(bank_env) /usr/bin/time -f "$(2) %e s, %M kB" -o $(BANK_LOGS)/$(2).time env \
@@ -78,42 +84,42 @@ bank-views: $(BANK_VIEWS)
 bank-stage-reports: $(BANK_STAGE_REPORTS)
 bank-handoff: bank-finish bank-views bank-stage-reports
 
-$(BANK_BUILD)/synth.v: $(call signed,$(BANK_BUILD)/synth.v,$(BANK_RTL) $(BANK_FLOW)/synth.tcl flow/common/libraries.tcl,$(bank_env))
+$(BANK_BUILD)/synth.v: $(call signed,$(BANK_BUILD)/synth.v,$(BANK_RTL) $(BANK_FLOW)/synth.tcl flow/common/libraries.tcl,$(call bank_pick,SYNTH_DELAY_PS) BANK_RTL=$(BANK_RTL))
 	mkdir -p $(BANK_BUILD)
 	$(call bank_run,$(YOSYS) -c $(BANK_FLOW)/synth.tcl,1_synth)
 
-$(BANK_BUILD)/2_1_floorplan.odb: $(call signed,$(BANK_BUILD)/2_1_floorplan.odb,$(BANK_BUILD)/synth.v $(BANK_FLOW)/floorplan.tcl $(BANK_COMMON),$(bank_env))
+$(BANK_BUILD)/2_1_floorplan.odb: $(call signed,$(BANK_BUILD)/2_1_floorplan.odb,$(BANK_BUILD)/synth.v $(BANK_FLOW)/floorplan.tcl $(BANK_COMMON),$(call bank_pick,FLOW_THREADS))
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/floorplan.tcl,2_1_floorplan)
 
-$(BANK_BUILD)/2_2_scan.odb: $(call signed,$(BANK_BUILD)/2_2_scan.odb,$(BANK_BUILD)/2_1_floorplan.odb $(BANK_FLOW)/scan.tcl flow/common/scan.tcl $(BANK_COMMON),$(bank_env))
+$(BANK_BUILD)/2_2_scan.odb: $(call signed,$(BANK_BUILD)/2_2_scan.odb,$(BANK_BUILD)/2_1_floorplan.odb $(BANK_FLOW)/scan.tcl flow/common/scan.tcl $(BANK_COMMON),$(call bank_pick,FLOW_THREADS))
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/scan.tcl,2_2_scan)
 
-$(BANK_BUILD)/2_floorplan.odb: $(call signed,$(BANK_BUILD)/2_floorplan.odb,$(BANK_BUILD)/2_2_scan.odb $(BANK_FLOW)/pdn.tcl $(BANK_COMMON),$(bank_env))
+$(BANK_BUILD)/2_floorplan.odb: $(call signed,$(BANK_BUILD)/2_floorplan.odb,$(BANK_BUILD)/2_2_scan.odb $(BANK_FLOW)/pdn.tcl $(BANK_COMMON),$(call bank_pick,FLOW_THREADS))
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/pdn.tcl,2_3_pdn)
 
-$(BANK_BUILD)/3_place.odb: $(call signed,$(BANK_BUILD)/3_place.odb,$(BANK_BUILD)/2_floorplan.odb $(BANK_FLOW)/place.tcl flow/common/scan.tcl flow/common/steps.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/3_place.odb: $(call signed,$(BANK_BUILD)/3_place.odb,$(BANK_BUILD)/2_floorplan.odb $(BANK_FLOW)/place.tcl flow/common/scan.tcl flow/common/steps.tcl $(BANK_COMMON) $(BANK_SDC),$(call bank_pick,FLOW_THREADS FLOW_PERIOD PLACE_DENSITY))
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/place.tcl,3_place)
 
 $(BANK_BUILD)/timing_%.rpt: $(BANK_BUILD)/3_place.odb $(BANK_FLOW)/report.tcl $(BANK_SDC)
 	$(call bank_run,REPORT_PERIOD=$* $(OPENROAD) -no_init -exit $(BANK_FLOW)/report.tcl,report_$*)
 
-$(BANK_BUILD)/ir_estimate.rpt: $(call signed,$(BANK_BUILD)/ir_estimate.rpt,$(BANK_BUILD)/3_place.odb $(BANK_FLOW)/ir.tcl $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/ir_estimate.rpt: $(call signed,$(BANK_BUILD)/ir_estimate.rpt,$(BANK_BUILD)/3_place.odb $(BANK_FLOW)/ir.tcl $(BANK_COMMON) $(BANK_SDC),$(call bank_pick,FLOW_THREADS))
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/ir.tcl,ir_estimate)
 
 # The GUI needs a display, here a virtual one from Debian's xvfb.
-$(BANK_BUILD)/emt_bank_place.png: $(call signed,$(BANK_BUILD)/emt_bank_place.png,$(BANK_BUILD)/3_place.odb $(BANK_FLOW)/image.tcl,$(bank_env))
+$(BANK_BUILD)/emt_bank_place.png: $(call signed,$(BANK_BUILD)/emt_bank_place.png,$(BANK_BUILD)/3_place.odb $(BANK_FLOW)/image.tcl,)
 	rm -f $@
 	$(call bank_run,xvfb-run -a $(OPENROAD) -no_init -gui $(BANK_FLOW)/image.tcl,image)
 	test -s $@
 
-$(BANK_BUILD)/4_1_cts.odb: $(call signed,$(BANK_BUILD)/4_1_cts.odb,$(BANK_PLACED) $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/4_1_cts.odb: $(call signed,$(BANK_BUILD)/4_1_cts.odb,$(BANK_PLACED) $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_corner_settings) $(call bank_pick,GRT_ADJUSTMENT SRAM_CLOCK_LEAD))
 	mkdir -p $(BANK_BUILD)/reports
 	$(call bank_run,CORNERS="$(BANK_CORNERS)" $(OPENROAD) -no_init -exit $(BANK_FLOW)/cts.tcl,4_1_cts)
 
-$(BANK_BUILD)/4_cts.odb: $(call signed,$(BANK_BUILD)/4_cts.odb,$(BANK_BUILD)/4_1_cts.odb $(BANK_FLOW)/cts_repair.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/4_cts.odb: $(call signed,$(BANK_BUILD)/4_cts.odb,$(BANK_BUILD)/4_1_cts.odb $(BANK_FLOW)/cts_repair.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_repair_settings))
 	$(call bank_run,CORNERS="$(BANK_CORNERS)" $(OPENROAD) -no_init -exit $(BANK_FLOW)/cts_repair.tcl,4_2_cts_repair)
 
-$(BANK_BUILD)/5_1_grt.odb: $(call signed,$(BANK_BUILD)/5_1_grt.odb,$(BANK_BUILD)/4_cts.odb $(BANK_FLOW)/grt.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/5_1_grt.odb: $(call signed,$(BANK_BUILD)/5_1_grt.odb,$(BANK_BUILD)/4_cts.odb $(BANK_FLOW)/grt.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_repair_settings))
 	mkdir -p $(BANK_BUILD)/reports
 	$(call bank_run,CORNERS="$(BANK_CORNERS)" $(OPENROAD) -no_init -exit $(BANK_FLOW)/grt.tcl,5_1_grt)
 
@@ -121,11 +127,11 @@ $(BANK_BUILD)/5_1_grt.odb: $(call signed,$(BANK_BUILD)/5_1_grt.odb,$(BANK_BUILD)
 # given the level and its folder.
 bank_level = FLOW_LEVEL=emt_bank FLOW_BUILD=$(BANK_BUILD)
 
-$(BANK_BUILD)/5_2_route.odb: $(call signed,$(BANK_BUILD)/5_2_route.odb,$(BANK_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/steps.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_env))
+$(BANK_BUILD)/5_2_route.odb: $(call signed,$(BANK_BUILD)/5_2_route.odb,$(BANK_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/steps.tcl $(BANK_FLOW)/corners.tcl $(BANK_COMMON) $(BANK_SDC),$(bank_corner_settings) $(call bank_pick,ROUTE_START_SLACK) MAX_ROUTING_LAYER=$(BANK_MAX_ROUTING_LAYER))
 	$(call bank_run,$(bank_level) MAX_ROUTING_LAYER=$(BANK_MAX_ROUTING_LAYER) CORNERS="$(BANK_CORNERS)" \
 	  $(OPENROAD) -no_init -exit flow/common/route.tcl,5_2_route)
 
-$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(call signed,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/5_2_route.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(bank_env))
+$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(call signed,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/5_2_route.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(call bank_pick,FLOW_THREADS))
 	$(call bank_run,$(bank_level) FINISH_FROM=5_2_route $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
@@ -139,7 +145,7 @@ BANK_STREAM_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(BANK_PLATFORM)/lef/fakeram_256x64.lef $(BANK_PLATFORM)/lef/fakeram_256x128.lef
 BANK_CELL_GDS := $(foreach vt,$(BANK_CELL_VTS),$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BANK_BUILD)/final.gds: $(call signed,$(BANK_BUILD)/final.gds,$(BANK_BUILD)/final.def,$(bank_env))
+$(BANK_BUILD)/final.gds: $(call signed,$(BANK_BUILD)/final.gds,$(BANK_BUILD)/final.def,)
 	rm -f $@
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BANK_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BANK_BUILD)/klayout.lyt --lef-files $(BANK_STREAM_LEFS) --reference-dir $(BANK_BUILD)
@@ -149,7 +155,7 @@ $(BANK_BUILD)/final.gds: $(call signed,$(BANK_BUILD)/final.gds,$(BANK_BUILD)/fin
 	  -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	test -s $@
 
-$(BANK_BUILD)/emt_bank_route.png: $(call signed,$(BANK_BUILD)/emt_bank_route.png,$(BANK_BUILD)/final.odb $(BANK_FLOW)/route_image.tcl,$(bank_env))
+$(BANK_BUILD)/emt_bank_route.png: $(call signed,$(BANK_BUILD)/emt_bank_route.png,$(BANK_BUILD)/final.odb $(BANK_FLOW)/route_image.tcl,)
 	rm -f $@
 	$(call bank_run,xvfb-run -a $(OPENROAD) -no_init -gui $(BANK_FLOW)/route_image.tcl,route_image)
 	test -s $@
@@ -161,7 +167,7 @@ $(BANK_BUILD)/views/emt_bank_%.lib: $(BANK_BUILD)/final.odb $(BANK_FLOW)/views.t
 	mkdir -p $(BANK_BUILD)/views
 	$(call bank_run,CORNERS=$* $(OPENROAD) -no_init -exit $(BANK_FLOW)/views.tcl,view_$*)
 
-$(BANK_BUILD)/views/emt_bank.lef: $(call signed,$(BANK_BUILD)/views/emt_bank.lef,$(BANK_BUILD)/final.odb $(BANK_FLOW)/abstract.tcl,$(bank_env))
+$(BANK_BUILD)/views/emt_bank.lef: $(call signed,$(BANK_BUILD)/views/emt_bank.lef,$(BANK_BUILD)/final.odb $(BANK_FLOW)/abstract.tcl,$(call bank_pick,FLOW_THREADS))
 	mkdir -p $(BANK_BUILD)/views
 	$(call bank_run,$(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,view_lef)
 

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # on the global route (cmd_key into u_bank0 at -12.5 ps at FF, +28.5 ps at
 # global route), so hold is repaired once more on an extraction of the routed
 # top, with the sign-off command's extraction rules.
-read_constraints $::env(FLOW_PERIOD)
+read_functional_constraints almonte_emt $::env(FLOW_PERIOD)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
@@ -25,46 +25,26 @@ set before [format "routed: setup slow %.1f ps, hold fast %.1f ps" \
   [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min]]
 puts $before
 
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
-  dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-}
+set base_cells [cell_snapshot]
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 
 # PLACEMENT
-# The new cells are legalized with every routed cell locked.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells $base_cells
 
 set changed 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
-  set name [$inst getName]
-  if {![dict exists $base_cells $name] || [dict get $base_cells $name] ne [list [$master getName] {*}[$inst getLocation]]} {
+dict for {name cell} [cell_snapshot] {
+  if {![dict exists $base_cells $name] || [dict get $base_cells $name] ne $cell} {
     incr changed
   }
 }
 puts "CLOSURE cells added or changed: $changed"
 
 # ROUTING
-# Where no cell changed, the routed wires are kept. Where any cell changed, every signal net is routed again from a new global
-# route, since an incremental route of the touched nets alone left
-# 'pin not visited' breaks on untouched nets.
+# Where no cell changed, the routed wires are kept. Where any cell changed,
+# every signal net is routed again from a new global route. This is a stage
+# of the base flow before sign-off, so no signed-off wire is disturbed.
 if {$changed > 0} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -78,14 +58,7 @@ if {$changed > 0} {
   pin_access
   global_route -verbose
   detailed_route -output_drc $build/reports/closure_drc.rpt -verbose 1
-  set violations 0
-  set drc [open $build/reports/closure_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $drc
+  set violations [count_router_markers $build/reports/closure_drc.rpt]
   puts "CLOSURE router violations $violations"
   set record "closure router violations $violations, $changed cells added or changed, every signal net routed again"
   if {$violations > 0} {

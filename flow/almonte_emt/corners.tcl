@@ -22,21 +22,6 @@ foreach corner {slow fast} {
   }
 }
 
-# CONSTRAINTS
-# The functional constraints at the flow period, read with the tree built.
-# A warning here means a name that matches nothing, which stops the stage.
-proc read_constraints {period} {
-  set ::PERIOD $period
-  set ::clock_tree_built 1
-  sta::redirect_string_begin
-  read_sdc constraints/almonte_emt_func.sdc
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {[string match -nocase *warning* $messages] || [string match -nocase *error* $messages]} {
-    error "the functional constraints do not read cleanly"
-  }
-}
-
 # BANK BALANCE
 # Bank flops sit at the pin latency plus the view's insertion delay, taken
 # as the middle of its clock tree path arcs.

@@ -55,9 +55,10 @@ set limit [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
 set split_count 0
 foreach leaf [$block getInsts] {
   if {![string match clkbuf_* [$leaf getName]]} continue
-  if {![string match clknet_*leaf* [[[$leaf findITerm Y] getNet] getName]]} continue
+  set leaf_net [[$leaf findITerm Y] getNet]
+  if {![string match clknet_*leaf* [$leaf_net getName]]} continue
   set sinks {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+  foreach iterm [$leaf_net getITerms] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

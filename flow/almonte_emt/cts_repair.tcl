@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/steps.tcl
 
 set build $::env(TOP_BUILD)
 read_db $build/4_1_cts.odb
@@ -7,7 +8,7 @@ read_db $build/4_1_cts.odb
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again with the tree built. The scan enable is freed, so that the shift
 # paths from QN to SI get hold repair.
-read_constraints $::env(FLOW_PERIOD)
+read_functional_constraints almonte_emt $::env(FLOW_PERIOD)
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer M4
 set_wire_rc -clock -layer M5

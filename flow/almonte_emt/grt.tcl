@@ -1,10 +1,11 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/steps.tcl
 
 set build $::env(TOP_BUILD)
 read_db $build/4_cts.odb
 
 # TIMING SETUP
-read_constraints $::env(FLOW_PERIOD)
+read_functional_constraints almonte_emt $::env(FLOW_PERIOD)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]

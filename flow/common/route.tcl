@@ -104,14 +104,7 @@ detailed_route \
 # CHECKS
 # The router's markers are counted from its report, and every signal net
 # with more than one pin must carry wires.
-set violations 0
-set drc [open $build/reports/route_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $drc
+set violations [count_router_markers $build/reports/route_drc.rpt]
 set count_file [open $build/reports/route_violations.txt w]
 puts $count_file "router violations $violations"
 close $count_file

@@ -64,3 +64,47 @@ proc write_final {dir} {
   }
   write_verilog -remove_cells $physical $dir/final.v
 }
+
+# CELL SNAPSHOT
+# {name {master x y}} of every standard cell but the fillers, to tell the
+# cells that a repair adds, resizes or moves.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# PLACEMENT OF NEW CELLS
+# Only new and resized cells move: every placed cell of the snapshot is
+# locked while they are legalized.
+proc place_new_cells {base_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ROUTER MARKERS
+proc count_router_markers {report} {
+  set violations 0
+  set drc [open $report]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+  return $violations
+}
