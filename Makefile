@@ -143,7 +143,7 @@ stage-times:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test check-cases signoff-ci-bank signoff-ci-top bank-place early-bank early-top-synth floorplan-check-bank vt-mix-bank
+ci: model-test check-cases bench-seeds signoff-ci-bank signoff-ci-top bank-place early-bank early-top-synth floorplan-check-bank vt-mix-bank
 
 .PHONY: help
 help:

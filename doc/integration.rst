@@ -301,8 +301,8 @@ the script and make rule of every file.
      - the abstract of ``almonte_emt``: outline, pins by layer, obstructions on
        M1 to M7 and the keep-out
    * - Liberty
-     - timing model of ``almonte_emt`` at SS and FF for each mode, each written
-       in a session with one corner loaded
+     - timing model of ``almonte_emt`` at SS and FF for each mode, a max and a
+       min library each (see Timing models and OCV)
    * - Netlist
      - Verilog of ``almonte_emt`` and ``emt_bank`` after the last round, with
        the scan chains
@@ -318,15 +318,175 @@ the script and make rule of every file.
      - the bank's port budgets in both modes, and the pin orders of both levels
        with layer, edge and location
 
-The models reproduce the block's timing without derate, with the late
-clock-to-output delay only and no input driver. Against the block's own
-sign-off timing at the same corner they are optimistic by up to 39.1 ps for
-input hold, 32.3 ps for input setup, 54.8 ps for late outputs and 143.4 ps for
-early outputs (``lkp_rsp_tag[0]`` at SS), in the base views of run release_1
-(``reports/model_vs_sta.rpt``, which gives every compared port in both modes
-at SS and FF). The chip's timing must add its own derate, and must time hold
-at the receivers of the lookup result against the early figures of that
-report, not against the model's single arc. No port's timing cone in the
-models passes through an SRAM. The SRAMs have a typical-only Liberty, which
-the flow derates by 10%, so every figure inside a bank that rests on an SRAM
-path is an estimate.
+Timing models and OCV
+~~~~~~~~~~~~~~~~~~~~~
+
+Each mode and corner has a pair of Liberty libraries for the cell
+``almonte_emt``, with the same pins and the same setup and hold checks. They
+differ only in the clock-to-output arcs and the input pin loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - File
+     - Read for
+     - Clock-to-output arcs
+     - Input pin load
+   * - ``lib/almonte_emt_MODE_CORNER.lib``
+     - max analysis
+     - latest arrival, largest slew
+     - the block's whole port net
+   * - ``lib/almonte_emt_MODE_CORNER_early.lib``
+     - min analysis
+     - earliest arrival, smallest slew
+     - the block's gates alone
+
+The chip reads the pair of each corner with ``-max`` and ``-min``, in
+OpenSTA for example::
+
+    define_corners ss ff
+    read_liberty -corner ss -max lib/almonte_emt_func_slow.lib
+    read_liberty -corner ss -min lib/almonte_emt_func_slow_early.lib
+    read_liberty -corner ff -max lib/almonte_emt_func_fast.lib
+    read_liberty -corner ff -min lib/almonte_emt_func_fast_early.lib
+
+In a session with one corner, ``read_liberty -max`` and ``read_liberty -min``
+without ``-corner`` do the same. We deliver a pair because OpenSTA times a
+cell's clock-to-output arc in both analyses, even where the cell holds a late
+and an early arc between the same pins. In a trial on the base views of release_1,
+a single library of that form read back with its late arc in min analysis as
+well, and left the early outputs up to 272 ps optimistic at SS.
+
+Every arc is the block's own timing at its corner, as sign-off times it:
+the routed database, the hand-off extraction, the SDC's derates of 0.95 early
+and 1.05 late, and at each input the slew that the SDC's driving cell
+(``BUFx4_ASAP7_75t_L``) gives at the pin. The arcs start at the pins, so the
+chip's own driver delay is left to the chip. Each output table is timed at the
+seven loads of its axis (1.44 to 92.16 fF), with that load on the pin. An
+output pin has no capacitance, since the block's wire and pin loads are inside
+its arcs.
+
+- OCV. The 5% derates are inside the arcs, so the chip must not derate the
+  model's delays again. In OpenSTA an instance derate overrides the global
+  one, for an instance ``u_emt``::
+
+      set_timing_derate -early -cell_delay 1.0 [get_cells u_emt]
+      set_timing_derate -late -cell_delay 1.0 [get_cells u_emt]
+
+  The block's SDC puts no derate on timing checks, so the setup and hold
+  values need no exception. The chip's own derates apply to its cells and
+  wires up to the pins as usual.
+- Input pin loads. A lumped pin load that holds the block's wire overstates
+  the delay of the chip's driver into the block's resistive net, which makes
+  data late, and so hold optimistic. With the whole net in both libraries, hold
+  at ``scan_in[9]`` was 5.4 ps optimistic at SS, on one of the long scan nets
+  to the banks. The min library therefore loads each input, the clocks too,
+  with the block's gates alone, and the max library with the whole net, which
+  keeps every driver delay early in min and late in max analysis.
+- Slew. The checks are scalar, for the SDC's driver slew at the pins (12 to
+  44 ps at SS). A slower slew from the chip changes the block's internal
+  delays, as it would in the block's own sign-off.
+- Resets. The setup arcs of ``rst_n`` and ``rst_reg_n`` hold no clock
+  latency, because the block bounds both by ``set_max_delay
+  -ignore_clock_latency`` of 900 ps into their synchronizers. The chip must
+  time them the same way, from its reset source to the pins with the model's
+  setup inside its bound, and with ``set_false_path -hold``.
+- Ports without arcs. ``scan_en`` and ``test_mode`` are held by case analysis
+  in both modes and have no arc. ``clk`` and ``clk_reg`` carry the clock tree
+  path arcs of ``write_timing_model``, which are without derate and at ``clk``
+  give a minimum above the maximum (452 and 359 ps rising at SS). No timing
+  uses them, and the chip balances its clocks to the figures of Clock
+  insertion and skew.
+- Banks. The arcs of ``scan_in[31:0]`` and ``scan_out[31:0]`` pass through the
+  banks, which the top's own sign-off times by the bank's views. A bank view
+  holds the late clock-to-output delay alone, so the early arcs of
+  ``scan_out[31:0]`` are as early as the top's sign-off sees them, not as
+  early as flat timing across both levels finds them.
+
+No port's timing cone in the models passes through an SRAM. The SRAMs have a
+typical-only Liberty, which the flow derates by 10%, so every figure inside a
+bank that rests on an SRAM path is an estimate.
+
+Model comparison
+^^^^^^^^^^^^^^^^
+
+``make handoff`` reads each pair back with OpenSTA (``sta``) as a chip flow
+does, as one instance in a wrapper netlist, with the hand-off SDC's clocks,
+derates, driving cells and loads on the wrapper's ports and a derate of 1.0
+on the model. It times every data port of the model: setup and hold of each
+input for each clock and data edge, and the late and early arrival of each
+output after its clock edge. The block is timed with the same procedures on
+the routed database with the hand-off extraction and SDC. Optimism is by how
+much the model is kinder than the block. ``reports/model_vs_sta.rpt`` gives
+every arc, and ``make handoff`` fails where any arc is optimistic by more
+than the tolerance, or where either side has an arc that the other lacks.
+
+The tolerance is 0.5 ps (``HANDOFF_MODEL_TOLERANCE``). It bounds what still
+differs between the model read back and the block:
+
+- The chip's timer interpolates the output tables linearly between the axis
+  points 2.88 and 5.76 fF around the SDC's 4 fF load. The largest second
+  derivative of any output table of the 16 libraries there is 0.20 ps/fF², so
+  the error is at most (4 - 2.88)(5.76 - 4)/2 x 0.20 = 0.20 ps.
+- Figures and table values are written to 0.01 ps, so a compared figure can
+  differ by 0.02 ps.
+- The driving cells see lumped pin loads in the wrapper and the extracted nets
+  in the block. With the pin loads above, this only makes the model
+  pessimistic.
+
+The sum, 0.22 ps, is rounded up to the next half picosecond. A missing derate
+alone is 5% of a path of 200 ps or more. At loads far from the SDC's, the
+linear interpolation of the tables themselves can reach about 1.5 ps between
+46 and 92 fF, as in any Liberty table.
+
+The figures below are from the model steps of ``flow/handoff.mk``, run on
+the hand-off databases, extraction and SDC of run release_1. The two modes
+gave the same figures at every corner, since the mode changes no cone of a
+port. Optimism and pessimism are the largest of each kind (setup, hold, late,
+early), in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 31 31
+
+   * - Revision
+     - Corner
+     - Ports, arcs
+     - Largest optimism
+     - Largest pessimism
+   * - Base
+     - SS
+     - 305, 1,218
+     - -0.06, -0.27, 0.09, -0.48
+     - 6.54, 11.04, 0.53, 2.19
+   * - Base
+     - FF
+     - 305, 1,218
+     - -0.06, -0.17, 0.02, -0.18
+     - 4.97, 4.08, 0.50, 0.88
+   * - ECO
+     - SS
+     - 305, 1,218
+     - -0.07, -0.27, 0.09, -0.48
+     - 6.53, 11.04, 0.54, 2.19
+   * - ECO
+     - FF
+     - 305, 1,218
+     - -0.05, -0.17, 0.02, -0.21
+     - 4.97, 4.07, 0.50, 0.88
+
+The largest pessimism is at the long scan nets (``scan_in[9]`` for setup,
+``scan_in[5]`` for hold), from the input pin loads above. The models of the
+previous hand-off, with one late arc an output and no derate, were optimistic
+by up to 32.3 ps for input setup, 39.1 ps for input hold, 54.8 ps for late and
+143.4 ps for early outputs at the 16 ports that were then compared (base,
+SS, release_1).
+
+The comparison is seen to fail on a bad model in two places. ``make
+model-test`` builds a small model pair, reads it back and moves one setup,
+hold, late or early arc 10 ps towards optimism in the library that its
+analysis reads, and each must fail. ``make handoff-model-bad`` does the same
+on the built base views, with the early rising arc of ``lkp_rsp_tag[0]`` at
+SS made 10 ps later. Its steps, run on the release_1 views, found that arc
+9.45 ps optimistic, and the comparison failed on it alone.

@@ -37,6 +37,18 @@ eco_run = mkdir -p $(2) && ( $(eco_env) /usr/bin/time -f "$(3) %e s, %M kB" -o $
   $(1) > $(2)/$(3).log 2>&1 \
   || { tail -n 30 $(2)/$(3).log; echo "ECO stage $(3) failed, log in $(2)/$(3).log"; exit 1; } )
 
+# One round: the router's check of the base, the repair, and the check of
+# its database against the base's markers. A round whose check fails leaves
+# no database. $(1) folder, $(2) base folder, $(3) settings of the repair
+define eco_round
+@$(call eco_run,CHECK_ODB=$(2)/final.odb CHECK_REPORT=$(1)/base_drc.rpt $(OPENROAD) -no_init -exit eco/drc_check.tcl,$(1),base_drc)
+@$(call eco_run,$(3) $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(1),repair)
+@$(call eco_run,CHECK_ODB=$(1)/final.odb CHECK_REPORT=$(1)/eco_drc.rpt CHECK_BASE_REPORT=$(1)/base_drc.rpt \
+  $(OPENROAD) -no_init -exit eco/drc_check.tcl,$(1),eco_drc) || { rm -f $(1)/final.odb $(1)/final.def $(1)/final.v; exit 1; }
+@tail -n 1 $(1)/eco_drc.log >> $(1)/eco_943.rpt
+@cat $(1)/eco_943.rpt
+endef
+
 # GDS of a revision's DEF, as the base flows stream theirs: $(1) design,
 # $(2) folder, $(3) platform, $(4) LEFs for the technology file, $(5) GDS to merge
 define eco_stream
@@ -61,11 +73,9 @@ eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 ECO_BANK_SPEF := $(SIGNOFF_OUT)/emt_bank/parasitics
 ECO_TOP_SPEF := $(SIGNOFF_OUT)/almonte_emt/parasitics
 
-$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(call signed,$(ECO_BANK)/final.odb,$(BANK_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status,$(eco_bank_settings))
-	@$(call eco_run,ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) $(eco_bank_settings) \
-	  ECO_SPEF_SLOW=$(ECO_BANK_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_BANK_SPEF)/FF.spef \
-	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_BANK),repair)
-	@cat $(ECO_BANK)/eco_943.rpt
+$(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v &: $(call signed,$(ECO_BANK)/final.odb,$(BANK_BUILD)/final.odb eco/repair_943.tcl eco/drc_check.tcl flow/common/steps.tcl eco/emt_bank_func_943.sdc constraints/emt_bank_func.sdc $(BANK_FLOW)/corners.tcl $(SIGNOFF_OUT)/emt_bank.status,$(eco_bank_settings))
+	$(call eco_round,$(ECO_BANK),$(BANK_BUILD),ECO_LEVEL=emt_bank ECO_BASE=$(BANK_BUILD) ECO_BUILD_DIR=$(ECO_BANK) $(eco_bank_settings) \
+	  ECO_SPEF_SLOW=$(ECO_BANK_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_BANK_SPEF)/FF.spef)
 
 $(ECO_BANK)/final.gds: $(call signed,$(ECO_BANK)/final.gds,$(ECO_BANK)/final.def,)
 	$(call eco_stream,emt_bank,$(ECO_BANK),$(BANK_PLATFORM),$(BANK_STREAM_LEFS),$(BANK_CELL_GDS))
@@ -80,11 +90,9 @@ $(ECO_BANK)/views/emt_bank.lef: $(call signed,$(ECO_BANK)/views/emt_bank.lef,$(E
 	@$(call eco_run,BANK_BUILD=$(ECO_BANK) $(OPENROAD) -no_init -exit $(BANK_FLOW)/abstract.tcl,$(ECO_BANK),view_lef)
 
 # TOP
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_top_settings))
-	@$(call eco_run,ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) $(eco_top_settings) \
-	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef \
-	  $(OPENROAD) -no_init -exit eco/repair_943.tcl,$(ECO_TOP),repair)
-	@cat $(ECO_TOP)/eco_943.rpt
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call signed,$(ECO_TOP)/final.odb,$(TOP_BUILD)/final.odb eco/repair_943.tcl eco/drc_check.tcl flow/common/steps.tcl eco/almonte_emt_func_943.sdc constraints/almonte_emt_func.sdc $(TOP_FLOW)/corners.tcl $(ECO_BANK_VIEWS) $(SIGNOFF_OUT)/almonte_emt.status,$(eco_top_settings))
+	$(call eco_round,$(ECO_TOP),$(TOP_BUILD),ECO_LEVEL=almonte_emt ECO_BASE=$(TOP_BUILD) ECO_BUILD_DIR=$(ECO_TOP) $(eco_top_settings) \
+	  ECO_SPEF_SLOW=$(ECO_TOP_SPEF)/SS.spef ECO_SPEF_FAST=$(ECO_TOP_SPEF)/FF.spef)
 
 ECO_TOP_STREAM_LEFS := $(filter-out $(TOP_BANK_LEF),$(TOP_STREAM_LEFS)) $(ECO_BANK)/views/emt_bank.lef
 ECO_TOP_STREAM_GDS := $(filter-out $(TOP_BANK_GDS),$(TOP_STREAM_GDS)) $(ECO_BANK)/final.gds

@@ -1,21 +1,17 @@
 # ECO ROUND AT 943 PS
 # One repair round on a level's routed base database: setup and hold at 943 ps
 # on the base sign-off run's extraction, with a hold margin for the other
-# level. The new cells are placed with every other cell locked, and where any
-# cell changed, the signal nets are routed again from a new global route. An
-# incremental route of the touched nets alone left 'pin not visited' breaks on
-# untouched nets.
+# level. The new cells are placed with every other cell locked, and only the
+# nets of changed cells are routed again.
 set level $::env(ECO_LEVEL)
 set base $::env(ECO_BASE)
 set out $::env(ECO_BUILD_DIR)
 if {$level eq "emt_bank"} {
   source flow/emt_bank/corners.tcl
-  set layers {-signal M2-M6 -clock M4-M6}
-  set adjusted M2-M6
+  set top_layer M6
 } elseif {$level eq "almonte_emt"} {
   source flow/almonte_emt/corners.tcl
-  set layers {-signal M2-M7 -clock M4-M7}
-  set adjusted M2-M7
+  set top_layer M7
 } else {
   error "unknown level $level"
 }
@@ -57,49 +53,43 @@ proc slack_line {label} {
 set summary [list [slack_line "base at 943 ps"]]
 puts [lindex $summary end]
 
-# BASE CELLS
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
-  dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+# BASE CELLS, PINS AND WIRES
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort $pins]
+}
+
+set base_cells [cell_snapshot]
+set base_pins [dict create]
+set base_routed [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set base_pins [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} {
+    dict set base_routed [$net getName] 1
+  }
 }
 
 # REPAIR
 # The hold margin covers the 4 to 6 ps by which a block's hold paths read
-# worse in flat timing than alone, and the shift paths' own margin.
+# worse in flat timing than alone, and the shift paths' own margin. The global
+# router's incremental mode is started first: it collects the nets that the
+# repair changes, and a setup repair that swaps masters stops with signal 11
+# in GlobalRouter::addDirtyNet without it.
 remove_fillers
-
-# A setup repair on the routed database swaps masters, which stops with
-# signal 11 in the global router (GlobalRouter::addDirtyNet) unless the router
-# is in its incremental mode. The mode is started only where setup is short of
-# the margin, so a level that meets it keeps the round that it had.
-set incremental [expr {[sta::worst_slack -scene slow -max] < $::env(ECO_SETUP_MARGIN)}]
-if {$incremental} {
-  set_routing_layers {*}$layers
-  set_global_routing_layer_adjustment $adjusted $::env(ECO_GRT_ADJUSTMENT)
-  global_route -start_incremental
-}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ECO_GRT_ADJUSTMENT)
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # PLACEMENT
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-if {$incremental} {
-  global_route -end_incremental
-}
+place_new_cells $base_cells
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# The router gives new guides to the nets whose pins changed and drops their
+# wires. Every other net keeps its guides and wires.
+global_route -end_incremental -verbose
 
 # CHANGED CELLS AND NETS
 set added 0
@@ -126,6 +116,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A pin swap changes a net's pins and no cell.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+    dict set touched_nets $name $net
+  }
+}
 set removed 0
 dict for {name values} $base_cells {
   if {[$block findInst $name] eq "NULL"} {
@@ -141,34 +139,74 @@ if {$changed > 0.04 * $base_count} {
   error "the round changes $changed cells, over 4% of $base_count"
 }
 
-# ROUTING
-# A round that changes no cell keeps the base wires.
+# DETAILED ROUTE OF THE CHANGED NETS
+# The detailed router keeps every net that still has its wires through its
+# first three iterations, which route only the nets without wires. After
+# them it may move a kept net where the net's wire crosses a new cell's pins.
+set unrouted_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [dict exists $base_routed [$net getName]]} {
+    lappend unrouted_before [$net getName]
+  }
+}
+set untouched_dropped {}
+foreach name $unrouted_before {
+  if {![dict exists $touched_nets $name]} {
+    lappend untouched_dropped $name
+  }
+}
+lappend summary "wires dropped by the global router: [llength $unrouted_before] nets, [llength $untouched_dropped] of them on no changed cell"
+puts [lindex $summary end]
+if {[llength $untouched_dropped] > 0} {
+  error "the global router dropped the wires of nets on no changed cell, first [lrange $untouched_dropped 0 9]"
+}
+
+# The clock nets' double-spacing rule is lifted for the route and set back
+# after it. With the rule, the router read the tree's own tapered pin
+# connections as spacing faults (31 markers of the bank's first iteration,
+# on clknet_0_* and VDD) and routed those nets again. Every clock net's wire
+# is copied before the route and put back after it, so the clock nets keep
+# the base's wires exactly. The router's check of the written database,
+# run after the round, shows that the new wires clear them.
+proc copy_wire {wire} {
+  set holder [odb::dbNet_create [ord::get_db_block] eco_wire_copy]
+  set copy [odb::dbWire_create $holder]
+  $copy append $wire
+  $copy detach
+  odb::dbNet_destroy $holder
+  return $copy
+}
+
 if {$changed == 0} {
   lappend summary "no cell changed, the base wires are kept"
   puts [lindex $summary end]
 } else {
-  # The base flow's layers and global-route adjustment
+  set clock_wires {}
+  set rules {}
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    lappend clock_wires $net [copy_wire [$net getWire]]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend rules $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
     }
   }
-  set_routing_layers {*}$layers
-  set_global_routing_layer_adjustment $adjusted $::env(ECO_GRT_ADJUSTMENT)
-  pin_access
-  global_route -verbose
   detailed_route -output_drc $out/route_drc.rpt -verbose 1
-  set violations 0
-  set drc [open $out/route_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
+  set violations [count_router_markers $out/route_drc.rpt]
+
+  set restored 0
+  foreach {net wire} $clock_wires {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    $wire attach $net
+    incr restored
   }
-  close $drc
-  lappend summary "router violations $violations, [dict size $touched_nets] nets on changed cells, every signal net routed again"
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  lappend summary "router violations $violations, [dict size $touched_nets] nets touched by changed cells or pins,\
+    $restored clock wires put back ([expr {[llength $rules] / 2}] with their spacing rule)"
   puts [lindex $summary end]
   if {$violations > 0} {
     write_db $out/eco_failed.odb

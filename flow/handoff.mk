@@ -32,10 +32,6 @@ HANDOFF_SDC_ECO_almonte_emt_func ?= eco/almonte_emt_func_943.sdc
 HANDOFF_SDC_ECO_almonte_emt_shift ?= constraints/almonte_emt_shift.sdc
 HANDOFF_SDC_FILES := $(wildcard constraints/*.sdc eco/*_943.sdc)
 
-# Ports whose model arcs are compared with the block's own timing
-HANDOFF_COMPARED ?= lkp_req_valid lkp_req_key[0] lkp_req_tag[0] lkp_rsp_valid lkp_rsp_hit lkp_rsp_tag[0] \
-  reg_req reg_we reg_addr[0] reg_wdata[0] reg_ack reg_rdata[0] scan_in[0] scan_out[0] scan_in[35] scan_out[35]
-
 # The specification's keep-out at the top's north-east corner
 HANDOFF_KEEPOUT ?= 25
 HANDOFF_KEEPOUT_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
@@ -148,32 +144,62 @@ $(call handoff_dir,$(1))/work/$(2)_$(3)_$(4).readback.sdc: \
 endef
 
 # TIMING MODEL
-# write_timing_model of the top in a session with one corner, from the
-# hand-off SDC without its driving cells, and the compared ports timed in
-# the same session. $(1) revision, $(2) mode, $(3) corner
+# Each mode and corner takes two sessions of the top with that corner alone.
+# The first times the block from the hand-off SDC as sign-off does and keeps
+# each input's driven slew. The second runs write_timing_model on the
+# hand-off SDC without its driving cells, gives each input pin that slew and
+# times every arc from the pins, with derates, at each load of the table
+# axis. A third, small session reads the hand-off pair of libraries back in
+# a wrapper as a chip flow does. $(1) revision, $(2) mode, $(3) corner
+HANDOFF_MODEL_TOLERANCE ?= 0.5
+STA ?= sta
+
+handoff_view = $(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3)
+handoff_lib_pair = $(call handoff_dir,$(1))/lib/almonte_emt_$(2)_$(3).lib $(call handoff_dir,$(1))/lib/almonte_emt_$(2)_$(3)_early.lib
+handoff_wrapper = $(call handoff_dir,$(1))/work/almonte_emt_readback.v
+
 define handoff_model
-$(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).model.lib $(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).arcs.tsv &: \
-  $(call signed,$(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).model.lib,$(addprefix $(call handoff_dir,$(1))/,work/almonte_emt_$(2)_$(3).model.sdc sdc/almonte_emt_$(2)_$(3).sdc db/almonte_emt.odb spef/almonte_emt_$(3).spef) $(HANDOFF_BANK_VIEWS_$(call handoff_key,$(1)))/emt_bank_$(3).lib $(HANDOFF_SESSION) flow/handoff/timing_model.tcl,$(handoff_env) $(HANDOFF_COMPARED))
+$(call handoff_view,$(1),$(2),$(3)).block.tsv $(call handoff_view,$(1),$(2),$(3)).slews.tsv &: \
+  $(call signed,$(call handoff_view,$(1),$(2),$(3)).block.tsv,$(addprefix $(call handoff_dir,$(1))/,sdc/almonte_emt_$(2)_$(3).sdc db/almonte_emt.odb spef/almonte_emt_$(3).spef) $(HANDOFF_BANK_VIEWS_$(call handoff_key,$(1)))/emt_bank_$(3).lib $(HANDOFF_SESSION) flow/handoff/block_timing.tcl flow/handoff/port_timing.tcl,$(handoff_env))
+	@mkdir -p $(call handoff_dir,$(1))/work
 	@$$(call handoff_run,HANDOFF_LEVEL=almonte_emt HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) \
 	  HANDOFF_ODB=$(call handoff_dir,$(1))/db/almonte_emt.odb HANDOFF_SPEF=$(call handoff_dir,$(1))/spef/almonte_emt_$(3).spef \
 	  HANDOFF_BANK_LIB=$(HANDOFF_BANK_VIEWS_$(call handoff_key,$(1)))/emt_bank_$(3).lib \
-	  HANDOFF_SDC=$(call handoff_dir,$(1))/sdc/almonte_emt_$(2)_$(3).sdc HANDOFF_MODEL_SDC=$(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).model.sdc \
-	  HANDOFF_LIB=$(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).model.lib HANDOFF_LIB_NAME=almonte_emt_$(2)_$(3) \
-	  HANDOFF_ARCS=$(call handoff_dir,$(1))/work/almonte_emt_$(2)_$(3).arcs.tsv HANDOFF_COMPARED="$(HANDOFF_COMPARED)" \
+	  HANDOFF_SDC=$(call handoff_dir,$(1))/sdc/almonte_emt_$(2)_$(3).sdc \
+	  HANDOFF_BLOCK=$(call handoff_view,$(1),$(2),$(3)).block.tsv HANDOFF_SLEWS=$(call handoff_view,$(1),$(2),$(3)).slews.tsv \
+	  $(OPENROAD) -no_init -exit flow/handoff/block_timing.tcl,block_$(2)_$(3),$(call handoff_dir,$(1)))
+
+$(call handoff_view,$(1),$(2),$(3)).model.lib $(call handoff_view,$(1),$(2),$(3)).arcs.tsv &: \
+  $(call signed,$(call handoff_view,$(1),$(2),$(3)).model.lib,$(addprefix $(call handoff_view,$(1),$(2),$(3)).,model.sdc slews.tsv) $(addprefix $(call handoff_dir,$(1))/,db/almonte_emt.odb spef/almonte_emt_$(3).spef) $(HANDOFF_BANK_VIEWS_$(call handoff_key,$(1)))/emt_bank_$(3).lib $(HANDOFF_SESSION) flow/handoff/timing_model.tcl flow/handoff/port_timing.tcl,$(handoff_env))
+	@$$(call handoff_run,HANDOFF_LEVEL=almonte_emt HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) \
+	  HANDOFF_ODB=$(call handoff_dir,$(1))/db/almonte_emt.odb HANDOFF_SPEF=$(call handoff_dir,$(1))/spef/almonte_emt_$(3).spef \
+	  HANDOFF_BANK_LIB=$(HANDOFF_BANK_VIEWS_$(call handoff_key,$(1)))/emt_bank_$(3).lib \
+	  HANDOFF_MODEL_SDC=$(call handoff_view,$(1),$(2),$(3)).model.sdc HANDOFF_SLEWS=$(call handoff_view,$(1),$(2),$(3)).slews.tsv \
+	  HANDOFF_LIB=$(call handoff_view,$(1),$(2),$(3)).model.lib HANDOFF_LIB_NAME=almonte_emt_$(2)_$(3) \
+	  HANDOFF_ARCS=$(call handoff_view,$(1),$(2),$(3)).arcs.tsv \
 	  $(OPENROAD) -no_init -exit flow/handoff/timing_model.tcl,model_$(2)_$(3),$(call handoff_dir,$(1)))
+
+$(call handoff_view,$(1),$(2),$(3)).readback.tsv: \
+  $(call signed,$(call handoff_view,$(1),$(2),$(3)).readback.tsv,$(call handoff_lib_pair,$(1),$(2),$(3)) $(call handoff_wrapper,$(1)) $(call handoff_dir,$(1))/sdc/almonte_emt_$(2)_$(3).sdc $(call handoff_view,$(1),$(2),$(3)).block.tsv flow/handoff/model_readback.tcl flow/handoff/port_timing.tcl flow/common/libraries.tcl,$(handoff_env))
+	@$$(call handoff_run,HANDOFF_CORNER=$(3) HANDOFF_VIEW_LIB=$(word 1,$(call handoff_lib_pair,$(1),$(2),$(3))) \
+	  HANDOFF_VIEW_EARLY_LIB=$(word 2,$(call handoff_lib_pair,$(1),$(2),$(3))) HANDOFF_WRAPPER=$(call handoff_wrapper,$(1)) \
+	  HANDOFF_SDC=$(call handoff_dir,$(1))/sdc/almonte_emt_$(2)_$(3).sdc HANDOFF_BLOCK=$(call handoff_view,$(1),$(2),$(3)).block.tsv \
+	  HANDOFF_OUT=$$@ $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/model_readback.tcl,readback_model_$(2)_$(3),$(call handoff_dir,$(1)))
 endef
 
 # REVISION
 # $(1) revision
 handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner)))
 handoff_view_args = $(foreach view,$(call handoff_views,almonte_emt),--view $(word 3,$(subst _, ,$(view))) $(word 4,$(subst _, ,$(view))) \
-  $(call handoff_dir,$(1))/work/$(view).model.lib $(call handoff_dir,$(1))/work/$(view).arcs.tsv $(call handoff_dir,$(1))/sdc/$(view).sdc \
+  $(addprefix $(call handoff_dir,$(1))/work/$(view).,model.lib arcs.tsv slews.tsv) $(call handoff_dir,$(1))/sdc/$(view).sdc \
   $(call handoff_dir,$(1))/work/$(view).ports.tsv $(call handoff_dir,$(1))/work/emt_bank_$(subst almonte_emt_,,$(view)).ports.tsv \
   $(call handoff_dir,$(1))/lib/$(view).lib)
+handoff_compare_args = $(foreach view,$(call handoff_views,almonte_emt),--view $(word 3,$(subst _, ,$(view))) $(word 4,$(subst _, ,$(view))) \
+  $(addprefix $(call handoff_dir,$(1))/work/$(view).,block.tsv readback.tsv) $(call handoff_dir,$(1))/lib/$(view).lib)
 handoff_budget_args = $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/sdc/emt_bank_$(mode)_$(corner).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/work/emt_bank_$(mode)_$(corner).ports.tsv))
 
-handoff_libs = $(foreach view,$(call handoff_views,almonte_emt),$(call handoff_dir,$(1))/lib/$(view).lib)
+handoff_libs = $(foreach view,$(call handoff_views,almonte_emt),$(addprefix $(call handoff_dir,$(1))/lib/$(view),.lib _early.lib))
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_dir,$(1))/,db/$(level).odb netlist/$(level).v \
     spef/$(level)_slow.spef spef/$(level)_fast.spef reports/spef_$(level).rpt pins/$(level)_pins.csv) \
     $(foreach view,$(call handoff_views,$(level)),$(call handoff_dir,$(1))/sdc/$(view).sdc $(call handoff_dir,$(1))/work/$(view).readback.sdc)) \
@@ -200,18 +226,28 @@ $(call handoff_dir,$(1))/lef/almonte_emt.lef $(call handoff_dir,$(1))/reports/ab
 	@$$(call handoff_run,$(PYTHON) flow/handoff/lef_check.py --lef $(call handoff_dir,$(1))/lef/almonte_emt.lef --macro almonte_emt \
 	  --keepout $(HANDOFF_KEEPOUT) --layers $(HANDOFF_KEEPOUT_LAYERS) --report $(call handoff_dir,$(1))/reports/abstract.rpt,abstract_check,$(call handoff_dir,$(1)))
 
-$(call handoff_libs,$(1)) $(call handoff_dir,$(1))/reports/model_vs_sta.rpt &: \
-  $(call signed,$(call handoff_dir,$(1))/reports/model_vs_sta.rpt,$(foreach view,$(call handoff_views,almonte_emt),$(addprefix $(call handoff_dir,$(1))/work/$(view).,model.lib arcs.tsv ports.tsv) $(call handoff_dir,$(1))/sdc/$(view).sdc) $(foreach view,$(call handoff_views,emt_bank),$(call handoff_dir,$(1))/work/$(view).ports.tsv) flow/handoff/model_views.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))))
-	@mkdir -p $(call handoff_dir,$(1))/lib $(call handoff_dir,$(1))/reports
-	@$$(call handoff_run,$(PYTHON) flow/handoff/model_views.py --revision $(1) --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
-	  --report $(call handoff_dir,$(1))/reports/model_vs_sta.rpt $(call handoff_view_args,$(1)),model_views,$(call handoff_dir,$(1)))
+# Both libraries of each view, and the wrapper that reads them back
+$(call handoff_libs,$(1)) $(call handoff_wrapper,$(1)) &: \
+  $(call signed,$(call handoff_wrapper,$(1)),$(foreach view,$(call handoff_views,almonte_emt),$(addprefix $(call handoff_dir,$(1))/work/$(view).,model.lib arcs.tsv slews.tsv ports.tsv) $(call handoff_dir,$(1))/sdc/$(view).sdc) $(foreach view,$(call handoff_views,emt_bank),$(call handoff_dir,$(1))/work/$(view).ports.tsv) flow/handoff/model_views.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))))
+	@mkdir -p $(call handoff_dir,$(1))/lib
+	@$$(call handoff_run,$(PYTHON) flow/handoff/model_views.py build --revision $(1) --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
+	  --wrapper $(call handoff_wrapper,$(1)) $(call handoff_view_args,$(1)),model_views,$(call handoff_dir,$(1)))
+
+# Every arc of the read-back model against the block. A failing comparison
+# leaves its report in work/, so that the next make compares again.
+$(call handoff_dir,$(1))/reports/model_vs_sta.rpt: \
+  $(call signed,$(call handoff_dir,$(1))/reports/model_vs_sta.rpt,$(foreach view,$(call handoff_views,almonte_emt),$(addprefix $(call handoff_dir,$(1))/work/$(view).,block.tsv readback.tsv)) $(call handoff_libs,$(1)) flow/handoff/model_views.py,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_MODEL_TOLERANCE))
+	@mkdir -p $(call handoff_dir,$(1))/reports
+	@$$(call handoff_run,$(PYTHON) flow/handoff/model_views.py compare --revision $(1) --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --report $$@ --failed $(call handoff_dir,$(1))/work/model_vs_sta.rpt \
+	  $(call handoff_compare_args,$(1)),model_compare,$(call handoff_dir,$(1)))
 
 $(call handoff_dir,$(1))/budgets/emt_bank_port_budgets.csv: \
   $(call signed,$(call handoff_dir,$(1))/budgets/emt_bank_port_budgets.csv,$(foreach view,$(call handoff_views,emt_bank),$(call handoff_dir,$(1))/sdc/$(view).sdc $(call handoff_dir,$(1))/work/$(view).ports.tsv) flow/handoff/budgets.py,)
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,$(PYTHON) flow/handoff/budgets.py $(call handoff_budget_args,$(1)) --output $$@,budgets,$(call handoff_dir,$(1)))
 
-$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py flow/handoff/common.py $(call handoff_signoff,$(1),emt_bank)/report.json $(call handoff_signoff,$(1),almonte_emt)/report.json,$(HANDOFF_PERIOD_$(call handoff_key,$(1))) $(HANDOFF_COMPARED))
+$(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MANIFEST.rst,$(call handoff_files,$(1)) flow/handoff/manifest.py flow/handoff/common.py $(call handoff_signoff,$(1),emt_bank)/report.json $(call handoff_signoff,$(1),almonte_emt)/report.json,$(HANDOFF_PERIOD_$(call handoff_key,$(1))))
 	@$$(call handoff_run,$(PYTHON) flow/handoff/manifest.py --folder $(call handoff_dir,$(1)) --revision $(1) \
 	  --period $(HANDOFF_PERIOD_$(call handoff_key,$(1))) \
 	  --input bank_database=$(call handoff_flow,$(1),emt_bank)/final.odb --input top_database=$(call handoff_flow,$(1),almonte_emt)/final.odb \
@@ -222,6 +258,30 @@ $(call handoff_dir,$(1))/MANIFEST.rst: $(call signed,$(call handoff_dir,$(1))/MA
 	  --output $$@,manifest,$(call handoff_dir,$(1)))
 	@echo "hand-off $(1): $$@"
 endef
+
+# MODEL FAILURE CASE
+# The base revision's func SS pair with the early arc of lkp_rsp_tag[0] made
+# 10 ps later, read back and compared as above, must fail the comparison.
+HANDOFF_BAD := $(HANDOFF_BUILD)/model_bad
+.PHONY: handoff-model-bad
+handoff-model-bad: $(call handoff_lib_pair,base,func,slow) $(call handoff_wrapper,base) $(call handoff_view,base,func,slow).block.tsv
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@$(PYTHON) flow/handoff/model_views.py degrade --lib $(word 2,$(call handoff_lib_pair,base,func,slow)) \
+	  --port 'lkp_rsp_tag[0]' --arc early --edge rise --by 10 --output $(HANDOFF_BAD)/almonte_emt_func_slow_early.lib
+	@$(call handoff_run,HANDOFF_CORNER=slow HANDOFF_VIEW_LIB=$(word 1,$(call handoff_lib_pair,base,func,slow)) \
+	  HANDOFF_VIEW_EARLY_LIB=$(HANDOFF_BAD)/almonte_emt_func_slow_early.lib HANDOFF_WRAPPER=$(call handoff_wrapper,base) \
+	  HANDOFF_SDC=$(call handoff_dir,base)/sdc/almonte_emt_func_slow.sdc HANDOFF_BLOCK=$(call handoff_view,base,func,slow).block.tsv \
+	  HANDOFF_OUT=$(HANDOFF_BAD)/readback.tsv $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/model_readback.tcl,readback,$(HANDOFF_BAD))
+	@if $(PYTHON) flow/handoff/model_views.py compare --revision base --period $(HANDOFF_PERIOD_BASE) \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --report $(HANDOFF_BAD)/model_vs_sta.rpt --failed $(HANDOFF_BAD)/failed.rpt \
+	  --view func slow $(call handoff_view,base,func,slow).block.tsv $(HANDOFF_BAD)/readback.tsv \
+	  $(word 1,$(call handoff_lib_pair,base,func,slow)) > $(HANDOFF_BAD)/compare.log 2>&1; then \
+	  echo "the comparison passed a model with one arc 10 ps optimistic"; exit 1; fi
+	@grep -E '^  func SS: lkp_rsp_tag\[0\] early rise from clk is (9|10)\.[0-9]+ ps optimistic' $(HANDOFF_BAD)/compare.log \
+	  || { tail -n 20 $(HANDOFF_BAD)/compare.log; echo "the comparison failed without naming the degraded arc"; exit 1; }
+	@test "$$(grep -c 'ps optimistic, over the tolerance' $(HANDOFF_BAD)/compare.log)" = 1 \
+	  || { tail -n 20 $(HANDOFF_BAD)/compare.log; echo "the comparison failed on more arcs than the degraded one"; exit 1; }
+	@echo "the comparison fails on a model with one arc 10 ps optimistic, as it must"
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \

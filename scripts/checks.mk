@@ -224,3 +224,44 @@ scan-shift-bad: $(SCAN_BUILD)/cells.done
 	    echo "scan shift passes with the $$case listing: the check does not fail"; exit 1; \
 	  else echo "scan shift fails with the $$case listing, as it must:"; grep '^SCAN' $(SCAN_BUILD)/bad/$$case.log | head -n 3; fi; \
 	done
+
+# BENCH SEEDS
+# The errors and workload tests with a few fixed seeds at both periods, beside the sign-off
+# command's runs, which take one seed each. These are seeds whose errors run failed before its
+# sections took their keys clear of uncorrectable words. The bench is built once with Verilator
+# from the top's design file, with the fakeram write made whole-word as for the four-state run,
+# and a model of the clock gate cell.
+BENCH_SEEDS_BUILD ?= $(CHECKS_BUILD)/bench_seeds
+BENCH_SEEDS_DESIGN ?= design.json
+BENCH_SEEDS ?= 2 23 29 69 91 93
+BENCH_SEEDS_TESTS ?= errors workload
+BENCH_SEEDS_PERIODS ?= 0.98 0.943
+BENCH_SEEDS_TIMEOUT ?= 300
+VERILATOR ?= verilator
+
+.PHONY: bench-seeds
+bench-seeds:
+	@command -v $(VERILATOR) > /dev/null || { echo "BENCH SEEDS FAIL (no $(VERILATOR))"; exit 1; }
+	@rm -rf $(BENCH_SEEDS_BUILD)
+	@mkdir -p $(BENCH_SEEDS_BUILD)/models
+	@for macro in $(FOURSTATE_MACROS); do \
+	  sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+	    $(ASAP7_VERILOG)/$$macro.v > $(BENCH_SEEDS_BUILD)/models/$$macro.v || exit 1; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(BENCH_SEEDS_BUILD)/models/$$macro.v \
+	    || { echo "BENCH SEEDS FAIL ($(ASAP7_VERILOG)/$$macro.v has changed, its write was not replaced)"; exit 1; }; \
+	done
+	@files=$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+	  $(BENCH_SEEDS_DESIGN)) || { echo "BENCH SEEDS FAIL (no file list in $(BENCH_SEEDS_DESIGN))"; exit 1; }; \
+	  timeout $(CHECK_TIMEOUT) $(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module almonte_emt_tb -o bench \
+	    --x-initial unique --x-assign unique --Mdir $(BENCH_SEEDS_BUILD)/obj -Itb -Irtl \
+	    tests/bench_seeds/clock_gate_cell.sv $(addprefix $(BENCH_SEEDS_BUILD)/models/,$(addsuffix .v,$(FOURSTATE_MACROS))) \
+	    $$files > $(BENCH_SEEDS_BUILD)/verilate.log 2>&1 \
+	  || { grep '%Error' $(BENCH_SEEDS_BUILD)/verilate.log | head -n 20; \
+	       echo "BENCH SEEDS FAIL (Verilator could not read the bench, log in $(BENCH_SEEDS_BUILD)/verilate.log)"; exit 1; }
+	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -s -C $(BENCH_SEEDS_BUILD)/obj -f Vbench.mk -j $(CHECK_THREADS) \
+	  OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(BENCH_SEEDS_BUILD)/compile.log 2>&1 \
+	  || { tail -n 20 $(BENCH_SEEDS_BUILD)/compile.log; \
+	       echo "BENCH SEEDS FAIL (the bench did not compile, log in $(BENCH_SEEDS_BUILD)/compile.log)"; exit 1; }
+	@tests/bench_seeds/run_seeds.sh $(BENCH_SEEDS_BUILD)/obj/bench $(BENCH_SEEDS_BUILD)/runs $(CHECK_THREADS) \
+	  $(BENCH_SEEDS_TIMEOUT) "$(BENCH_SEEDS)" "$(BENCH_SEEDS_TESTS)" "$(BENCH_SEEDS_PERIODS)"

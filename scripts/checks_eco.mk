@@ -2,7 +2,7 @@ ECO_CHECKS_BUILD ?= build/checks/eco
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: own-checks-eco eco-count eco-count-bank eco-count-top
+.PHONY: own-checks-eco eco-count eco-count-bank eco-count-top eco-wires eco-wires-bank eco-wires-top
 
 # ECO REVISION CHECKS
 # The own checks of the base revision, run on the ECO databases and the 943 ps
@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 # ECO netlists.
 own-checks-eco: $(ECO_BANK)/final.odb $(ECO_TOP)/final.odb $(SIGNOFF_OUT)/emt_bank_943.status \
   $(SIGNOFF_OUT)/almonte_emt_943.status
-	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix scan-shift flat-timing eco-count \
+	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix scan-shift flat-timing eco-count eco-wires \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) ECO_CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  CHECK_BANK_ODB=$(ECO_BANK)/final.odb CHECK_TOP_ODB=$(ECO_TOP)/final.odb CHECK_FLOORPLAN_ARGS=--routed \
 	  SCAN_BUILD=$(ECO_CHECKS_BUILD)/scan SCAN_BANK_NETLIST=$(ECO_BANK)/final.v SCAN_TOP_NETLIST=$(ECO_TOP)/final.v \
@@ -48,3 +48,28 @@ eco-count-bank:
 
 eco-count-top:
 	$(call eco_count,almonte_emt,$(ECO_COUNT_TOP_FROZEN),$(ECO_COUNT_TOP))
+
+# KEPT WIRES
+# Every clock net keeps the base's wires exactly, and so does every other
+# net that no changed cell touches, unless its base wire crosses a changed
+# cell's outline (DEF of the base against the round's DEF).
+ECO_WIRES_BANK_FROZEN ?= $(BANK_BUILD)/final.def
+ECO_WIRES_BANK ?= $(ECO_BANK)/final.def
+ECO_WIRES_TOP_FROZEN ?= $(TOP_BUILD)/final.def
+ECO_WIRES_TOP ?= $(ECO_TOP)/final.def
+ECO_WIRES_LEFS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(1) design, $(2) frozen DEF, $(3) ECO DEF
+define eco_wires
+	@mkdir -p $(ECO_CHECKS_BUILD)
+	@$(PYTHON) scripts/eco_wires.py --level $(1) --base $(2) --eco $(3) --lef $(ECO_WIRES_LEFS) \
+	  --report $(ECO_CHECKS_BUILD)/$(1)_wires.rpt
+endef
+
+eco-wires: eco-wires-bank eco-wires-top
+
+eco-wires-bank:
+	$(call eco_wires,emt_bank,$(ECO_WIRES_BANK_FROZEN),$(ECO_WIRES_BANK))
+
+eco-wires-top:
+	$(call eco_wires,almonte_emt,$(ECO_WIRES_TOP_FROZEN),$(ECO_WIRES_TOP))

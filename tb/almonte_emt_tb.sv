@@ -1302,6 +1302,28 @@ module almonte_emt_tb;
       return 1'b1;
     endfunction
 
+    static function automatic bit bucket_uncorrectable(int bank, int bucket);
+      for (int way = 0; way < WAYS; way++)
+        if (emt_code::decode(model.words[bank][bucket][way]).status == UNCORRECTABLE)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // An uncorrectable word sets the error flag of every lookup that reads its bucket, so a
+    // section that expects a fixed flag takes a key whose buckets hold none in any bank.
+    static function automatic logic [103:0] clean_key();
+      logic [103:0] key;
+      bit clean;
+      do begin
+        key = random_key();
+        clean = 1'b1;
+        for (int bank = 0; bank < BANKS; bank++)
+          if (bucket_uncorrectable(bank, int'(emt_code::bucket_index(bank, key))))
+            clean = 1'b0;
+      end while (!clean);
+      return key;
+    endfunction
+
     static function automatic logic [127:0] double_error(logic [127:0] word);
       int first;
       int second;
@@ -1386,7 +1408,7 @@ module almonte_emt_tb;
       // each lookup, so that every lookup makes each bank repair the row and log the word.
       // The lookups come at scattered cycles, so the rebuild reads meet the beats that
       // collect entries in many different slots.
-      key = random_key();
+      key = clean_key();
       action = random_action();
       for (bank = 0; bank < BANKS; bank++)
         insert_entry(bank, 1, key, action);
@@ -1412,7 +1434,7 @@ module almonte_emt_tb;
       // SINGLE-BIT ERRORS
       // in the action, in the key and in the check bits, each logged on every lookup that reads it
       bank = 2;
-      key = random_key();
+      key = clean_key();
       action = random_action();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 1, key, action);
@@ -1430,7 +1452,7 @@ module almonte_emt_tb;
 
       // DR-3 PARITY ERROR THEN IDLE CYCLES
       bank = 4;
-      key = random_key();
+      key = clean_key();
       action = random_action();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 2, key, action);
@@ -1538,7 +1560,7 @@ module almonte_emt_tb;
 
       // DOUBLE ERROR REPAIRED TO THE WILDCARD
       bank = 1;
-      key = random_key();
+      key = clean_key();
       action = random_action();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 0, key, action);
@@ -1556,7 +1578,7 @@ module almonte_emt_tb;
 
       // DR-5 REBUILD BY AN INSERT INTO ANOTHER WAY
       bank = 5;
-      key = random_key();
+      key = clean_key();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 1, key, random_action());
       key_raw(bank, bucket, 1, double_error(model.words[bank][bucket][1]));
@@ -1573,7 +1595,7 @@ module almonte_emt_tb;
 
       // DR-5 REBUILD BY A PARITY REPAIR
       bank = 6;
-      key = random_key();
+      key = clean_key();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 1, key, random_action());
       key_raw(bank, bucket, 1, double_error(model.words[bank][bucket][1]));
@@ -1587,7 +1609,7 @@ module almonte_emt_tb;
 
       // DR-5 REBUILD BY THE REBUILD COMMAND
       bank = 7;
-      key = random_key();
+      key = clean_key();
       bucket = int'(emt_code::bucket_index(bank, key));
       insert_entry(bank, 0, key, random_action());
       key_raw(bank, bucket, 0, double_error(model.words[bank][bucket][0]));
@@ -1602,6 +1624,13 @@ module almonte_emt_tb;
       // Clear the counters first, because the repeated lookups after the dropped repair meet their own held
       // repair and leave the error and repair counters unchecked until a clear.
       clear_counters();
+
+      // An uncorrectable word that a section above left in bucket 0 would set the error flag.
+      for (bank = 0; bank < BANKS; bank++)
+        for (int way = 0; way < WAYS; way++)
+          if (emt_code::decode(model.words[bank][0][way]).status == UNCORRECTABLE)
+            delete_entry(bank, 0, way);
+
       key = key_in_bucket(3, 0);
       insert_entry(3, 2, key, random_action());
       key = key_in_bucket(5, 0);
@@ -1622,7 +1651,7 @@ module almonte_emt_tb;
 
       // ERROR FLAG BY BANK PRIORITY
       // an uncorrectable copy in bank 1 above a hit in bank 3 sets the flag, one in bank 5 below a hit in bank 2 does not
-      key = random_key();
+      key = clean_key();
       action = random_action();
       insert_entry(1, 0, key, random_action());
       insert_entry(3, 0, key, action);
@@ -1630,7 +1659,7 @@ module almonte_emt_tb;
       key_raw(1, bucket, 0, double_error(model.words[1][bucket][0]));
       expect_lookup_result(key, 1'b1, action, 1'b1, "error in a higher bank");
       settle();
-      second_key = random_key();
+      second_key = clean_key();
       second_action = random_action();
       insert_entry(2, 1, second_key, second_action);
       insert_entry(5, 1, second_key, random_action());
@@ -1638,7 +1667,7 @@ module almonte_emt_tb;
       key_raw(5, bucket, 1, double_error(model.words[5][bucket][1]));
       expect_lookup_result(second_key, 1'b1, second_action, 1'b0, "error in a lower bank");
       settle();
-      key = random_key();
+      key = clean_key();
       insert_entry(6, 3, key, random_action());
       bucket = int'(emt_code::bucket_index(6, key));
       key_raw(6, bucket, 3, double_error(model.words[6][bucket][3]));

@@ -26,11 +26,15 @@ FILES = [
     (r"sdc/(emt_bank|almonte_emt)_(func|shift)_(slow|fast)\.sdc", "constraints of {0}, {1} mode, with the "
      "registers of the {corner} corner as port references; stands alone", "REV/sdc/LEVEL_MODE_CORNER.sdc "
      "(CONSTRAINTS)", "flow/handoff/constraints.tcl, flow/handoff/standalone_sdc.py"),
-    (r"lib/almonte_emt_(func|shift)_(slow|fast)\.lib", "Liberty timing model of almonte_emt, {0} mode, {corner}",
-     "REV/lib/almonte_emt_MODE_CORNER.lib (TIMING MODEL, REVISION)",
+    (r"lib/almonte_emt_(func|shift)_(slow|fast)\.lib", "max (late) Liberty timing model of almonte_emt, {0} mode, "
+     "{corner}, read with read_liberty -max", "REV/lib/almonte_emt_MODE_CORNER.lib (TIMING MODEL, REVISION)",
      "flow/handoff/timing_model.tcl, flow/handoff/model_views.py"),
-    (r"reports/model_vs_sta\.rpt", "the model's arcs at the compared ports against the block's own timing",
-     "REV/reports/model_vs_sta.rpt (REVISION)", "flow/handoff/timing_model.tcl, flow/handoff/model_views.py"),
+    (r"lib/almonte_emt_(func|shift)_(slow|fast)_early\.lib", "min (early) Liberty timing model of almonte_emt, {0} "
+     "mode, {corner}, read with read_liberty -min", "REV/lib/almonte_emt_MODE_CORNER.lib (TIMING MODEL, REVISION)",
+     "flow/handoff/timing_model.tcl, flow/handoff/model_views.py"),
+    (r"reports/model_vs_sta\.rpt", "every arc of the read-back models against the block's own timing",
+     "REV/reports/model_vs_sta.rpt (REVISION)", "flow/handoff/block_timing.tcl, flow/handoff/model_readback.tcl, "
+     "flow/handoff/model_views.py"),
     (r"gds/almonte_emt\.gds", "GDS of almonte_emt with the eight banks merged in (copy of the flow's final.gds)",
      "REV/gds/almonte_emt.gds (REVISION)", "cp"),
     (r"reports/gds\.rpt", "check of the GDS: one top cell, the banks placed, the merged bank equal to the "
@@ -51,8 +55,16 @@ WORK = [
     ("work/*.readback.sdc", "write_sdc of a fresh session that read the hand-off SDC, equal to the raw one",
      "flow/handoff/readback.tcl"),
     ("work/*.model.sdc", "the top's hand-off SDC without its driving cells", "flow/handoff/standalone_sdc.py"),
-    ("work/*.model.lib", "write_timing_model's own output", "flow/handoff/timing_model.tcl"),
-    ("work/*.arcs.tsv", "the block's timing at the compared ports", "flow/handoff/timing_model.tcl"),
+    ("work/*.model.lib", "write_timing_model's own output, which gives the cell, pins and arcs",
+     "flow/handoff/timing_model.tcl"),
+    ("work/*.block.tsv", "the block's timing of every arc, as sign-off times it", "flow/handoff/block_timing.tcl"),
+    ("work/*.slews.tsv", "each input's slew from the SDC's driving cell, and its gate and net loads",
+     "flow/handoff/block_timing.tcl"),
+    ("work/*.arcs.tsv", "every arc timed from the pins with derates, at each load of the table axis",
+     "flow/handoff/timing_model.tcl"),
+    ("work/*.readback.tsv", "every arc timed through the model pair in the wrapper",
+     "flow/handoff/model_readback.tcl"),
+    ("work/almonte_emt_readback.v", "the wrapper netlist that reads the model back", "flow/handoff/model_views.py"),
     ("logs/*.log, logs/*.time", "each step's log and its wall time and peak memory", "flow/handoff.mk"),
 ]
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -167,9 +179,11 @@ def main():
         "The reference register differs between SS and FF, so each mode has a file for each corner. "
         "Sign-off also times recovery, removal and clock gating checks, which are not SDC commands.",
         "- Liberty. One session for each mode and corner, with that corner alone loaded, and with the banks by "
-        "their own views. The models carry no OCV derate and no input driver, and their clock-to-output arcs "
-        "hold the late delay alone; ``reports/model_vs_sta.rpt`` compares them with the block's own timing. "
-        "Largest optimism at the compared ports (ps): " + "; ".join(largest) + ".",
+        "their own views. Each view is a pair, a max library with the late arcs and a min library with the "
+        "early arcs, read with read_liberty -max and -min. The arcs hold the block's 5% early and late "
+        "derates, so the chip does not derate the instance again, and start at the pins, with each input's "
+        "slew from the SDC's driving cell. ``reports/model_vs_sta.rpt`` compares every arc, read back in a "
+        "wrapper, with the block's own timing. Largest optimism (ps): " + "; ".join(largest) + ".",
         "- SRAM estimates. Every arc through an SRAM is an estimate, since the SRAMs have a typical-only view. "
         "The models say: " + "; ".join(estimates) + ". The banks' own SRAM paths, in the bank's netlist and "
         "SPEF, are estimates for the same reason.",

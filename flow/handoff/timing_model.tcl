@@ -1,7 +1,7 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/port_timing.tcl
 
 set mode $::env(HANDOFF_MODE)
-set arcs_file $::env(HANDOFF_ARCS)
 
 # CONSTRAINTS
 # The hand-off SDC without its driving cells, which write_timing_model would
@@ -9,100 +9,85 @@ set arcs_file $::env(HANDOFF_ARCS)
 read_constraints $::env(HANDOFF_MODEL_SDC)
 
 # MODEL
+# write_timing_model gives the cell, its pins and their capacitance, the load
+# axis of the output tables and the set of arcs. It sets the derates aside
+# and keeps the late delay alone, so every value of its arcs is replaced by
+# the block's own timing below.
 write_timing_model -library_name $::env(HANDOFF_LIB_NAME) -cell_name $level $::env(HANDOFF_LIB)
 
-# BLOCK TIMING AT THE COMPARED PORTS
-# The worst path of each compared port and clock, turned into the figure of
-# the arc that write_timing_model makes from it: the setup or hold of an
-# input against the clock port, and the late or early clock to output.
-proc port_figures {port} {
-  set figures {}
-  set name [get_full_name $port]
-  set input [expr {[get_property $port direction] eq "input"}]
-  foreach side {max min} {
-    if {$input} {
-      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
-    }
-    foreach end $ends {
-      if {$input} {
-        set clock [$end target_clk]
-        if {$clock eq "NULL"} continue
-        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-        set latency [$end target_clk_delay]
-        if {$side eq "max"} {
-          set kind setup
-          set value [expr {$data - $latency + [$end margin]}]
-        } else {
-          set kind hold
-          set value [expr {$latency - $data + [$end margin]}]
-        }
-        set other [get_full_name [$end pin]]
-      } else {
-        set clock [get_property $end startpoint_clock]
-        if {$clock eq "NULL" || $clock eq ""} continue
-        set kind [expr {$side eq "max" ? "output_late" : "output_early"}]
-        set value [$end data_arrival_time]
-        set other [get_full_name [get_property $end startpoint]]
-      }
-      dict set figures [list $name [get_name $clock] $kind] [list [ps $value] $other]
-    }
-  }
-  return $figures
+set channel [open $::env(HANDOFF_LIB)]
+set text [read $channel]
+close $channel
+set templates [regexp -all -inline {lu_table_template\((\w+)\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\);\s*\}} $text]
+if {[llength $templates] != 3 || [regexp -all {lu_table_template\(} $text] != 1} {
+  error "$::env(HANDOFF_LIB): one load template expected"
 }
+set loads [lmap value [split [lindex $templates 2] ,] {string trim $value}]
 
-proc measure {ports} {
-  set all {}
-  foreach port $ports {
-    set all [dict merge $all [port_figures $port]]
-  }
-  return $all
+# INPUT SLEWS
+# Each input pin gets the slew that its driver gives in the block session, so
+# that the cells behind the pin are timed as in sign-off.
+set channel [open $::env(HANDOFF_SLEWS)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] port rise_min rise_max fall_min fall_max
+  set_input_transition -rise -min $rise_min [get_ports $port]
+  set_input_transition -rise -max $rise_max [get_ports $port]
+  set_input_transition -fall -min $fall_min [get_ports $port]
+  set_input_transition -fall -max $fall_max [get_ports $port]
 }
-
-proc sdc_lines {file command} {
-  set text [read [set channel [open $file]]]
-  close $channel
-  return [lsearch -all -inline -regexp [split $text \n] "^$command\\s"]
-}
-
-set ports {}
-foreach name $::env(HANDOFF_COMPARED) {
-  set port [get_ports -quiet $name]
-  if {$port eq ""} {
-    error "compared port $name is not a port of $level"
-  }
-  lappend ports $port
-}
-
-# With the constraints' derates, as the block is signed off, and no driver.
-set derated [measure $ports]
-
-# Without derates, as write_timing_model times the block.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set underated [measure $ports]
-
-# With the derates and the hand-off SDC's driving cells, as in sign-off.
-foreach line [sdc_lines $::env(HANDOFF_MODEL_SDC) set_timing_derate] {
-  eval $line
-}
-foreach line [sdc_lines $::env(HANDOFF_SDC) set_driving_cell] {
-  eval $line
-}
+close $channel
 read_spef $::env(HANDOFF_SPEF)
-set driven [measure $ports]
 
-set file [open $arcs_file w]
-puts $file [join {port clock arc underated_ps derated_ps signoff_ps path_end} \t]
-dict for {key value} $derated {
-  foreach state [list $underated $driven] {
-    if {![dict exists $state $key]} {
-      error "[join $key { }] has a path with derates and none in another state"
+# INPUT ARCS
+set inputs {}
+foreach entry [data_ports] {
+  set port [lindex $entry 1]
+  if {[get_property $port direction] eq "input"} {
+    set inputs [dict merge $inputs [input_figures $port]]
+  }
+}
+
+# OUTPUT ARCS
+# One timing run for each load of the table axis, with that load on every
+# output. The parasitics are read again after each change of load, so that
+# the wires' reduced models see it.
+set outputs {}
+foreach load $loads {
+  foreach entry [data_ports] {
+    set port [lindex $entry 1]
+    if {[get_property $port direction] eq "output"} {
+      set_load -pin_load $load $port
     }
   }
-  puts $file [join [concat $key [lindex [dict get $underated $key] 0] [lindex $value 0] \
-    [lindex [dict get $driven $key] 0] [lindex $value 1]] \t]
+  read_spef $::env(HANDOFF_SPEF)
+  foreach entry [data_ports] {
+    set port [lindex $entry 1]
+    if {[get_property $port direction] ne "output"} continue
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    dict for {key value} [output_figures $port] {
+      set data_edge [lindex $key 4]
+      set side [expr {[lindex $key 3] eq "late" ? "max" : "min"}]
+      dict lappend outputs $key [list $load [lindex $value 0] [ps [sta::Vertex_slew $vertex $data_edge $side]] [lindex $value 1]]
+    }
+  }
 }
-close $file
-puts "MODEL $::env(HANDOFF_LIB): [dict size $derated] arcs of [llength $ports] ports timed in $mode at $corner"
+
+# ARC VALUES
+set channel [open $::env(HANDOFF_ARCS) w]
+puts $channel [join {port clock clock_edge arc data_edge load_ff value_ps slew_ps path_end bound_ps} \t]
+dict for {key value} $inputs {
+  lassign $value figure end bound
+  puts $channel [join [concat $key [list "" $figure "" $end $bound]] \t]
+}
+dict for {key points} $outputs {
+  if {[llength $points] != [llength $loads]} {
+    error "[join $key { }] is timed at [llength $points] of [llength $loads] loads"
+  }
+  foreach point $points {
+    puts $channel [join [concat $key $point [list ""]] \t]
+  }
+}
+close $channel
+puts "MODEL $::env(HANDOFF_LIB): [dict size $inputs] input arcs and [dict size $outputs] output arcs at\
+  [llength $loads] loads timed in $mode at $corner"
