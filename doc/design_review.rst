@@ -7,7 +7,8 @@ operation, at its limits, under errors and mode changes, and through its
 budgets. Every finding below has a failing case, and the plan was changed for
 each one that has a fix. DR-1 to DR-11 come from that review. DR-12 to DR-16
 were found later, DR-12 to DR-15 by reading the plan again and DR-16 by the
-four-state run.
+four-state run. DR-17 to DR-21 come from a reading of the release 1.0 hand-off
+(the ECO script, the hand-off views, the testbench and the flow scripts).
 
 The last column names the tests and runs that cover each case. Bench tests are
 named by their ``+test`` argument; the sign-off command's bench check runs every
@@ -200,6 +201,67 @@ Own checks).
        has held the request low and the request's synchronizer shows it.
      - ``make fourstate``: the netlists from a time-zero reset of both domains,
        no unknown lookup or register output
+
+   * - DR-17
+     - The ECO rounds destroyed the wire of every signal net and routed the level
+       again once any cell changed. Of the bank's 12,337 nets 7,208 came out
+       with other wires, 229 of its 317 clock nets among them, so the 943 ps
+       revision's metal was a new route and paths that the round never touched
+       could move.
+     - high
+     - A round gives new guides only to the nets whose pins changed (the global
+       router's incremental mode) and keeps every routed net through the
+       detailed router's first iterations. The clock nets' wires are copied
+       before the route and put back after it. A net whose base wire crosses a
+       new cell's pins may be moved off them.
+     - ``make eco-wires`` (own-checks-eco) on both rounds, with its bad cases in
+       ``make check-cases``. Runs bank_eco_2 and top_eco_4
+   * - DR-18
+     - The hand-off models held one clock-to-output arc an output and no derate.
+       Against the block's own timing they were optimistic by up to 143.4 ps for
+       early outputs (``lkp_rsp_tag[0]`` at SS) and 39.1 ps for input hold.
+     - high
+     - A max and a min library for each mode and corner, with the block's 5%
+       derates inside the arcs and each input's driven slew, read with
+       ``read_liberty -max`` and ``-min`` (integration notes, Timing models and
+       OCV).
+     - ``make handoff`` compares every arc of the read-back pair with the block's
+       timing within 0.5 ps. ``make handoff-model-bad`` and
+       ``tests/test_handoff_model.py``
+   * - DR-19
+     - Sections of ``+test=errors`` expected a fixed error flag for a random key.
+       Where the key's bucket held an uncorrectable word left by an earlier
+       section, the run failed (``+seed=29`` at 0.98 ns and five other seeds of
+       100).
+     - medium
+     - Those sections take keys whose buckets hold no uncorrectable word in the
+       reference model, and DR-6 deletes such words from bucket 0 first.
+     - ``make bench-seeds`` (CI, six seeds that failed before). Run
+       bench_seeds_1, 100 seeds of both tests at both periods
+   * - DR-20
+     - The rule that a bank returns zeros in any cycle without a lookup or a beat
+       had no check at a bank's own pins, and two bank mutants (``beat_s2``,
+       ``st_dropped``) that break it while the bank is in reset survived.
+       Mutant 21 (``lookup_s4`` while held) was listed nowhere.
+     - medium
+     - A bench of the bank alone checks the rule in every cycle, the reset and
+       the clearing sweep included, as an extra bench of the bank's sign-off.
+       Mutant 21 changes no output: while the bank is held every read flag is
+       0, so the command's proof replaces it.
+     - ``tb/emt_bank_tb.sv`` in the bank's sign-off runs. Run bank_bench_1
+   * - DR-21
+     - The flow scripts repeated code (closure's lock-place-unlock and marker
+       count, two readers of the functional constraints, a leaf net fetched
+       twice, routing layers set twice in the ECO round), and every top stage's
+       signature held all of the top's settings, so a margin of one stage ran
+       the top again from synthesis. The routes' layer limit was in no
+       signature, and ``signoff/pending`` was not a sign-off input.
+     - low
+     - Shared procedures in ``flow/common/steps.tcl``, one signature of the
+       settings that each stage reads, one pair of ECO margins a level, and the
+       pending list among the sign-off inputs.
+     - The base's final DEF and netlists of both levels byte-identical to
+       release 1.0's after the change (run flow_refactor_1)
 
 Three points of the plan were corrected without a finding:
 

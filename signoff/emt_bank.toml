@@ -7,6 +7,19 @@ synth = "build/emt_bank/synth.v"
 odb = "build/emt_bank/final.odb"
 gds = "build/emt_bank/final.gds"
 
+# Testbench at the bank's own pins, which the top's gating hides from the top's testbench
+[[extra_bench]]
+top = "emt_bank_tb"
+files = ["tb/emt_ref.sv", "tb/emt_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=zeros +seed=1",
+  "+test=zeros +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=zeros +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=repair +seed=4",
+  "+test=repair +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+]
+
 [[macro]]
 name = "fakeram_256x64"
 

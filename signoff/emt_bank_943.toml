@@ -13,6 +13,19 @@ start = "build/emt_bank/final.odb"
 keep = ["ports", "logic", "clock_tree"]
 reason = "timing ECO on the routed base revision, which may only size, swap and buffer"
 
+# Testbench at the bank's own pins, which the top's gating hides from the top's testbench
+[[extra_bench]]
+top = "emt_bank_tb"
+files = ["tb/emt_ref.sv", "tb/emt_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=zeros +seed=1",
+  "+test=zeros +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=zeros +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=repair +seed=4",
+  "+test=repair +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+]
+
 [[macro]]
 name = "fakeram_256x64"
 
