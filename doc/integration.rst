@@ -22,8 +22,14 @@ hardened partition ``emt_bank`` inside, in two revisions.
      - timing ECO rounds on the routed base databases
 
 Both revisions have the same outline, pins, macros, power grid and clock tree
-structure, so one floorplan slot serves both. The sign-off state of each
-revision is given in the README. The ports, registers, encodings and
+structure, so one floorplan slot serves both. The ECO revision also keeps the
+base's metal. Each round routes only the nets of the cells that it added,
+resized or whose pins it swapped, and the detailed router may move a kept net
+only where its wire crosses a new cell's pins. Every clock net keeps the
+base's wires exactly. In runs bank_eco_2 and top_eco_4 the bank kept 12,284
+of its 12,337 nets and the top 16,116 of its 16,143, and no clock net changed
+(``make eco-wires``). The sign-off state of each revision is given in the
+README. The ports, registers, encodings and
 timing at the ports are specified in the Almonte-EMT interface note. This note
 gives what the chip team needs to place and connect the block.
 

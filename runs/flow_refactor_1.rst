@@ -1,0 +1,86 @@
+Base flow after the script and signature changes (flow_refactor_1)
+=================================================================
+
+Commit 79d12cf changed the flow scripts that every base stage from the bank's
+placement and the top's clock tree on reads, and the signature of every stage:
+
+- ``flow/common/steps.tcl`` gained ``cell_snapshot``, ``place_new_cells`` and
+  ``count_router_markers``, which ``flow/almonte_emt/closure.tcl``,
+  ``flow/common/route.tcl`` and the ECO round now call instead of their own
+  copies.
+- ``closure.tcl``, ``grt.tcl`` and ``cts_repair.tcl`` of the top read their
+  constraints through ``read_functional_constraints``, and the top's twin of
+  it in ``corners.tcl`` is gone. ``cts.tcl`` takes a leaf buffer's net once.
+- Each stage's signature holds the settings that its scripts read, picked by
+  name from the level's environment (``top_pick``, ``bank_pick``), and the
+  routes' signatures now hold the top routing layer, which they read and did
+  not hold before. ``signoff/pending`` is an input of every sign-off run.
+
+With every signature new, ``make -k -j3 signoff-bank signoff-top own-checks``
+in the stage-by-stage build ran both levels again from synthesis (bank flow 4
+threads, top flow 8, beside the ECO trials of bank_eco_2 and top_eco_4 on the
+same machine). The final DEF and netlists came out byte-identical to release
+1.0's (first 16 hex digits of SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - release_1
+     - This build
+   * - ``emt_bank/final.def``
+     - 49ff3bfda906cd91
+     - 49ff3bfda906cd91
+   * - ``emt_bank/final.v``
+     - 761c390625b025b8
+     - 761c390625b025b8
+   * - ``almonte_emt/final.def``
+     - 6de3f34b59c0e792
+     - 6de3f34b59c0e792
+   * - ``almonte_emt/final.v``
+     - f6e88c765bf9ccdc
+     - f6e88c765bf9ccdc
+
+So were the databases of every stage in between that the build held from
+before, the top's closure database among them (``5_3_closure.odb``), with two
+exceptions: the bank's ``4_cts.odb`` and the top's ``5_1_grt.odb`` differ from
+the copies in the build, while the next stage's database of each is
+identical. We did not find out why those two differ. The databases of the
+stages after them are identical, so the difference did not reach the routed
+design. The bank's views of its three corners are identical as Liberty; their
+SPEF files differ in the header date alone.
+
+Wall time of the stages, in seconds, with the runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Bank
+     - Top
+   * - Synthesis
+     - 17
+     - 18
+   * - Placement
+     - 31
+     - 258
+   * - Clock tree
+     - 73
+     - 94
+   * - Global route
+     -
+     - 96
+   * - Detailed route
+     - 1,722
+     - 1,297
+   * - Closure
+     -
+     - 1,991
+   * - Finish
+     - 26
+     - 412
+
+The closure stage still routes every signal net again after its hold repair.
+It is a stage of the base flow before sign-off, so no signed-off wire is
+disturbed, and its own record (top_closure_1) gives the margin that allows
+for the move of the fast-corner hold across that route.
