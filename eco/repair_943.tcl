@@ -70,6 +70,25 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK WIRES
+# Every clock net's wire is copied before the repair, which may swap a clocked
+# cell and so drop its clock net's wire, and is put back after the route.
+proc copy_wire {wire} {
+  set holder [odb::dbNet_create [ord::get_db_block] eco_wire_copy]
+  set copy [odb::dbWire_create $holder]
+  $copy append $wire
+  $copy detach
+  odb::dbNet_destroy $holder
+  return $copy
+}
+
+set clock_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    lappend clock_wires $net [copy_wire [$net getWire]]
+  }
+}
+
 # REPAIR
 # The hold margin covers the 4 to 6 ps by which a block's hold paths read
 # worse in flat timing than alone, and the shift paths' own margin. The global
@@ -163,29 +182,20 @@ if {[llength $untouched_dropped] > 0} {
 
 # The clock nets' double-spacing rule is lifted for the route and set back
 # after it. With the rule, the router read the tree's own tapered pin
-# connections as spacing faults (31 markers of the bank's first iteration,
-# on clknet_0_* and VDD) and routed those nets again. Every clock net's wire
-# is copied before the route and put back after it, so the clock nets keep
-# the base's wires exactly. The router's check of the written database,
-# run after the round, shows that the new wires clear them.
-proc copy_wire {wire} {
-  set holder [odb::dbNet_create [ord::get_db_block] eco_wire_copy]
-  set copy [odb::dbWire_create $holder]
-  $copy append $wire
-  $copy detach
-  odb::dbNet_destroy $holder
-  return $copy
-}
-
+# connections as spacing faults (82 of the 115 markers after the bank's second
+# iteration named clknet_0_* nets) and routed those nets again. The rule's widths are
+# the layers' own, so no shape changes. The clock wires copied before the
+# repair are put back, and the router's check of the written database, run
+# after the round, shows that the new wires clear them.
 if {$changed == 0} {
+  foreach {net wire} $clock_wires {
+    odb::dbWire_destroy $wire
+  }
   lappend summary "no cell changed, the base wires are kept"
   puts [lindex $summary end]
 } else {
-  set clock_wires {}
   set rules {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    lappend clock_wires $net [copy_wire [$net getWire]]
+  foreach {net wire} $clock_wires {
     if {[$net getNonDefaultRule] ne "NULL"} {
       lappend rules $net [$net getNonDefaultRule]
       $net setNonDefaultRule NULL

@@ -18,10 +18,10 @@ nets without wires. We ran the round by hand, at the make rule's settings and
 build's base reproduces byte for byte (folder ``eco_inc/bank2`` of the build
 cache).
 
-The first trial kept 12,202 nets, but 41 clock nets came out changed. The
-router's first iteration read 140 markers, 82 of them spacing markers on the
-clock trees' trunk nets (``clknet_0_*``) against VDD and their own branches,
-where no cell had changed::
+The first trial kept 12,202 nets, but 41 clock nets came out changed. After
+its second iteration the router still held 115 markers, and 82 of them named
+the clock trees' trunk nets (``clknet_0_*``), spacing against VDD and their
+own branches where no cell had changed::
 
     violation type: Metal Spacing
         srcs: net:VDD net:clknet_0_stage5_clk
@@ -33,7 +33,9 @@ the tree, which the router had made at the default spacing, are judged at the
 rule's double spacing, and the fourth iteration routed those nets again. The
 rule's widths equal the layers' defaults, so lifting the rule changes no shape.
 The round now lifts it for the detailed route, copies every clock net's wire
-before the route, and puts the wire and the rule back after it. The router's
+before the repair, and puts the wire and the rule back after the route. With
+the rule lifted, the router still rewrote the 37 clock nets that carry it,
+with the same shapes but without their taper flags, which the copies undo. The router's
 own check (``eco/drc_check.tcl``) reads 154 markers on the signed-off base as
 well, which sign-off's checks pass, so the round's database is held to the
 base's markers, each database checked in a session of its own.

@@ -14,24 +14,40 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**Release 1.0, signed off at both revisions** (git tag `release-1.0`, on the
-commit that carries this README). In the release build release_1, made from an
-empty build with `make -k -j3 signoff handoff SIGNOFF_ARGS=--release`, the
-sign-off command gave SIGNOFF PASS under the release bars at all four
-configurations: the bank and the top at 980 ps (1.02 GHz) and the ECO
-revision of both at 943 ps (1.06 GHz). Every own check passed on both
-revisions, and `make handoff` built the views of both after their sign-off
-runs. The build's databases of both levels and of the bank's ECO round are
-byte-identical (final DEF and netlists) to those of the stage-by-stage build
-that made the earlier records. Nothing is open in `signoff/pending`.
+**Release 1.0 is signed off at both revisions** (git tag `release-1.0`, run
+release_1, record `runs/release_1.rst`). **Release 1.1 is prepared on main
+and not yet released.** Its changes were each run stage by stage, with the
+results and records below, but the release build of 1.1, one uninterrupted
+`make -k -j3 signoff handoff SIGNOFF_ARGS=--release` from an empty build at
+the release commit, has not run. Until it has, release 1.0 is the signed-off
+state, and the 1.1 figures below are from the runs that each names, not from
+a release build.
 
-The build's inputs are the files of commit 8ba5dde: its last make found every
-stage made earlier in the build (from bf4f514 on) up to date by the content of
-its inputs, and the bank's ECO round, whose script had changed, ran again with
-the same result. The top's ECO round of that build (top_eco_2) failed flat timing at 943 ps by
-2.8 ps at one endpoint, and was replaced by a round with a 15 ps setup margin
-(top_eco_3). How the build ran, with its restarts, is in the record and under
-Known weaknesses.
+Changes since 1.0, each found by a reading of the 1.0 hand-off (design review
+DR-17 to DR-21):
+
+- The ECO rounds keep the base's metal. A round used to route every signal
+  net again once any cell changed (7,208 of the bank's 12,337 nets and 9,366
+  of the top's 16,143 came out with other wires, clock nets among them). Now
+  only the nets of changed cells are routed, and every clock net keeps the
+  base's wires exactly: the bank kept 12,284 nets and the top 16,116
+  (bank_eco_2, top_eco_4). `make eco-wires` checks it net by net.
+- The hand-off timing models have early and late arcs. Each view is a max and
+  a min library with the block's 5% derates inside the arcs, and `make
+  handoff` compares every arc, read back in a wrapper, with the block's own
+  timing within 0.5 ps. The old models were optimistic by up to 143.4 ps.
+- The testbench passes for any seed. Sections of the errors test that expect
+  a fixed error flag take keys clear of uncorrectable words (100 seeds of both
+  tests at both periods pass, bench_seeds_1), and CI runs six seeds that
+  failed before (`make bench-seeds`).
+- A bench of the bank alone (`tb/emt_bank_tb.sv`, an extra bench of the
+  bank's sign-off) checks the zero rule at the bank's pins in every cycle,
+  reset and clearing sweep included. It catches the two bank mutants that the
+  top's testbench cannot see (bank_bench_1).
+- The flow scripts share their procedures, each stage's signature holds only
+  the settings that it reads, the ECO margins are one pair a level, and
+  `signoff/pending` is a sign-off input. Both levels' final DEF and netlists
+  came out byte-identical to release 1.0's (flow_refactor_1).
 
 The RTL is frozen at commit 1082aab, the last RTL change (the bridge waits for
 `rst_reg_n`, found by the four-state run, DR-16). Any later RTL change needs a
@@ -90,53 +106,55 @@ changed cells. Both are part of `make signoff`.
 | `scan-shift` | random stream through every chain of the final netlists, each scan output and every flop checked | `make scan-shift-bad` (a swapped pair and a short listing both fail) |
 | `flat-timing` | both netlists with each copy's parasitics in sta, every endpoint (registers, SRAM pins, inputs, outputs) for setup and hold at SS and FF in both modes, port budgets from the top's own reference; insertion delay and skew shown | `make flat-timing-bad` (the same run at 700 ps must fail on negative slack) |
 | `eco-count` | standard cells that the ECO round sized, swapped, added, removed or moved against the frozen database, at most 4% at each level | `make check-cases` (CI) |
+| `eco-wires` | every clock net of the ECO revision with the base's wires exactly, and every other net too unless it is on a changed cell, its pins changed or its base wire crosses a changed cell | `make check-cases` (CI) |
+| `bench-seeds` (CI) | the errors and workload tests with six more seeds at both periods | run bench_seeds_1, with the testbench of release 1.0 |
+| model comparison (`make handoff`) | every arc of the hand-off models, read back in a wrapper, within 0.5 ps of the block's own timing | `make handoff-model-bad`, `tests/test_handoff_model.py` (CI) |
 
 The constraints set no slew limit on clock paths, so there is no own clock-slew
 check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- release_1 was not one uninterrupted make. The first invocation stopped at
-  the bank's sign-off, because the command refuses `--record` under
-  `--release`, and make was started again in the same build. Two later
-  commits were taken into the checkout while it ran, the testbench change
-  before any sign-off run but the bank's, and the top's ECO record before the
-  top's runs, and the bank's sign-off was then run again on its own. After
-  flat timing failed on the top's first ECO round, the round's setup margin
-  and the ECO script's fix were taken in, and make was started twice more in
-  the same build (the first of them stopped at the round's crash). The record
-  gives the times and commits.
-- Some review findings in the flow scripts are not mended, because each edit
-  changes a stage's signature and reruns both levels' routes and ECO rounds:
-  `flow/almonte_emt/closure.tcl` repeats the lock-place-unlock of routed cells
-  of `eco/repair_943.tcl` and the router-marker count of
-  `flow/common/route.tcl`, and reads its constraints through a twin of the
-  common procedure; `flow/almonte_emt/cts.tcl` takes a leaf buffer's output
-  net twice; one comment line of `closure.tcl` is over-long.
-- Each top stage's signature holds all of the top's settings, so a change of
-  any top setting (a margin, say) makes the whole top run again from
-  synthesis, with the same result for the stages it does not touch.
-  `signoff/pending` is not among the sign-off runs' inputs, so a changed
-  pending row does not rerun them.
-- Two bank mutants and one top mutant survive. Each changes a bank output only
-  while the bank is held by reset and its clearing sweep (`beat_s2` and
-  `st_dropped` at the bank, `st_uncorrectable` of `u_bank6` at the top). The
-  top gates every bank output by its own valid and beat flags, which are 0
-  until the first slot after the sweep, so no test at the top's ports can see
-  them. The interface note's rule that a bank returns zeros in any cycle
-  without a lookup or a beat has no check at the bank's own pins.
-- A few sections of the errors test expect a fixed result for a random key.
-  If the key falls in a bucket where an earlier section left an uncorrectable
-  way, the check fails: the errors run fails with `+seed=29` at 0.98 ns, and
-  with Verilator seed 2 and `+seed=2` at 0.943 ns. No run of the sign-off
-  command passes `+seed` to the errors run, and every start that it draws
-  passes.
-- The hand-off models carry no OCV derate and one clock-to-output arc an
-  output (the late one). Against the block's own sign-off timing at the same
-  corner they are optimistic by up to 143.4 ps for early outputs
-  (`lkp_rsp_tag[0]` at SS) and 54.8 ps for late ones (release_1,
-  `reports/model_vs_sta.rpt` of the base views), which the chip's timing must
-  allow for.
+- The release build of 1.1 has not run. The base's databases were rebuilt
+  after the flow changes (flow_refactor_1), but the ECO rounds of 1.1 and
+  their sign-off runs were made by hand on the release_1 base, which the new
+  base reproduces byte for byte, not by make in one build (bank_eco_2,
+  top_eco_4).
+- The ECO rounds rest on the detailed router's own behaviour: its first three
+  iterations rip up no net that has wires. Where a new cell sits under a kept
+  wire, the fourth iteration may move that wire, and 4 of the bank's nets
+  were moved so (bank_eco_2). `make eco-wires` names each such net by the cell
+  that its base wire crosses.
+- The ECO route lifts the clock nets' double-spacing rule, because the router
+  reads the tree's tapered pin connections as spacing faults under it. The
+  new nets of a round may therefore run at the layers' own spacing beside a
+  clock wire, not at twice it. The clock wires themselves are put back
+  exactly.
+- The router's own check reads 154 markers on the signed-off base of the bank
+  and 184 on the top's, end-of-line keep-outs and spacing at its patches,
+  which sign-off's DRC and routing checks pass. A round is held to the
+  base's markers, not to none.
+- The top's closure stage still routes every signal net again after its hold
+  repair. It is a stage of the base flow, before sign-off, and its margin
+  allows for the move.
+- At a release the sign-off command counts the top's testbench alone, and
+  the bank's mutants 25 (`beat_s2`) and `st_dropped` survive it, as do the
+  top's mutant `st_uncorrectable` of `u_bank6`. Each changes a bank output only
+  while the bank is held by reset or its sweep, which the top gates off. The
+  bank's own bench catches both bank mutants in the runs that count it
+  (bank_bench_1).
+- Mutant 21 of the bank (`lookup_s4` while the bank is held) changes no
+  output, and the command proves it so in 7 to 8 s of CPU against its 10 s
+  limit. A rebuild of release 1.0 from a clean checkout of bb56b67 read 28 of
+  30 at the bank at 980 ps with 21 among the survivors, so on a loaded
+  machine the proof can run out of time. Our runs since then all read 29 of
+  30 by the top's testbench.
+- The hand-off models' checks are scalar at the SDC's driver slew, the output
+  tables are compared at the SDC's 4 fF load only, and the clock tree path
+  arcs of `write_timing_model` are left as written (without derate, and at
+  `clk` with a minimum above the maximum). The early arcs of `scan_out[31:0]`
+  pass through the bank's views, which hold a late arc only. The models were
+  compared with the block in OpenSTA only.
 - The top keeps its own scan stitcher: the common one cannot split chains by
   clock domain, numbers chains from 0 and ends them at the north edge.
 - A bank holds one log entry, and its lost-event count stops at 15 between
@@ -177,6 +195,7 @@ and xvfb and ImageMagick (`convert`) for the layout pictures.
                            # both revisions, the sign-off command at each,
                            # and the own checks of both revisions
     make stage-times       # wall time and memory of every stage and run
+    make handoff-model-bad # the model comparison on a model with one arc 10 ps optimistic, which must fail
 
 The release build is
 
@@ -186,6 +205,10 @@ which runs the sign-off command under the release bars at all four
 configurations and compares its figures with `runs/signoff.csv`. The command
 refuses `--record` in a release run, so a record is written by a run of its
 own (`SIGNOFF_ARGS_NAME=--record`, say `SIGNOFF_ARGS_almonte_emt_943=--record`).
+
+Each ECO round checks the router's markers of its base and of its own
+database in sessions of their own (`eco/drc_check.tcl`) and leaves no
+database when the round adds a marker.
 
 `make handoff` writes the views of each revision to `build/handoff/base` and
 `build/handoff/eco943`, each with a `MANIFEST.rst` that lists every file with
