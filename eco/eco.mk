@@ -17,6 +17,16 @@ ECO_BANK_SETUP_MARGIN ?= 0
 ECO_BANK_HOLD_MARGIN ?= 10
 ECO_TOP_SETUP_MARGIN ?= 15
 ECO_TOP_HOLD_MARGIN ?= 10
+
+# CLOCK BUFFER SWAPS
+# The port registers' clock arrivals must lie within 5% of the period of their
+# mean, 47.15 ps at 943 ps. The base tree puts the lookup tag registers
+# (u_slot.request_tag, behind the gate of u_slot.request_clk) 47.27 ps before
+# the mean at SS, within 49 ps at 980 ps but over at 943 ps. The round of
+# release 1.0 met it by 0.09 ps only because it routed the clock nets again.
+# The two leaf buffers of that gated branch take the RVT master, some 6 ps
+# slower at SS, with the same pins, so that their wires are kept.
+ECO_TOP_VT_SWAPS ?= clkbuf_1_0__f_u_slot.request_clk:R clkbuf_1_1__f_u_slot.request_clk:R
 ECO_BANK_VIEWS := $(ECO_BANK)/views/emt_bank.lef $(foreach corner,slow fast typical,$(ECO_BANK)/views/emt_bank_$(corner).lib)
 
 ECO_GRT_ADJUSTMENT ?= 0.25
@@ -28,7 +38,7 @@ eco_env = TMPDIR=/tmp FLOW_THREADS=$(ECO_FLOW_THREADS) OMP_NUM_THREADS=$(ECO_FLO
 eco_bank_settings = FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT) CORNERS="slow fast" \
   ECO_SETUP_MARGIN=$(ECO_BANK_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_BANK_HOLD_MARGIN)
 eco_top_settings = FLOW_THREADS=$(ECO_FLOW_THREADS) ECO_GRT_ADJUSTMENT=$(ECO_GRT_ADJUSTMENT) \
-  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_VT_SWAPS="$(ECO_TOP_VT_SWAPS)" \
   BANK_LEF=$(ECO_BANK)/views/emt_bank.lef BANK_LIB=$(ECO_BANK)/views/emt_bank_slow.lib \
   BANK_FAST_LIB=$(ECO_BANK)/views/emt_bank_fast.lib
 

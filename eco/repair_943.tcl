@@ -99,6 +99,30 @@ remove_fillers
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ECO_GRT_ADJUSTMENT)
 global_route -start_incremental
+
+# CLOCK BUFFER SWAPS
+# Each "instance:vt" of ECO_VT_SWAPS takes that Vt of its master, with the
+# same footprint and pins, ahead of the repair (eco/eco.mk gives the reason).
+set vt_swaps 0
+foreach swap [expr {[info exists ::env(ECO_VT_SWAPS)] ? $::env(ECO_VT_SWAPS) : ""}] {
+  lassign [split $swap :] name vt
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO_VT_SWAPS names $name, which is no instance of $level"
+  }
+  set master_name [regsub {_(L|R|SL)$} [[$inst getMaster] getName] _$vt]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for $name"
+  }
+  $inst swapMaster $master
+  incr vt_swaps
+}
+if {$vt_swaps > 0} {
+  lappend summary [slack_line "after $vt_swaps Vt swaps of ECO_VT_SWAPS"]
+  puts [lindex $summary end]
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -194,8 +218,16 @@ if {$changed == 0} {
   lappend summary "no cell changed, the base wires are kept"
   puts [lindex $summary end]
 } else {
+  # A clock net whose wire the global router dropped (a swapped clock
+  # buffer or clocked cell keeps its pins) gets a copy of its base wire back
+  # before the route, so that the new wires are routed around it.
   set rules {}
+  set reattached 0
   foreach {net wire} $clock_wires {
+    if {[$net getWire] eq "NULL"} {
+      [copy_wire $wire] attach $net
+      incr reattached
+    }
     if {[$net getNonDefaultRule] ne "NULL"} {
       lappend rules $net [$net getNonDefaultRule]
       $net setNonDefaultRule NULL
@@ -216,7 +248,7 @@ if {$changed == 0} {
     $net setNonDefaultRule $rule
   }
   lappend summary "router violations $violations, [dict size $touched_nets] nets touched by changed cells or pins,\
-    $restored clock wires put back ([expr {[llength $rules] / 2}] with their spacing rule)"
+    $restored clock wires put back ([expr {[llength $rules] / 2}] with their spacing rule, $reattached before the route)"
   puts [lindex $summary end]
   if {$violations > 0} {
     write_db $out/eco_failed.odb

@@ -257,6 +257,56 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 2,213.2 um2
+   * - `flow_refactor_1 <flow_refactor_1.rst>`_
+     - both levels
+     - base flow again after the script and signature changes, final DEF and netlists byte-identical to release_1
+     - +35.2 ps (top, release_1)
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - unchanged
+   * - `bank_eco_2 <bank_eco_2.rst>`_
+     - emt_bank, ECO revision
+     - ECO round routing only the changed nets, SIGNOFF PASS at 943 ps (not release bars)
+     - 
+     - +19.1 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 1,933.0 um2
+   * - `top_eco_4 <top_eco_4.rst>`_
+     - almonte_emt, ECO revision
+     - ECO round routing only the changed nets
+     - 
+     - +14.0 ps (flow extraction)
+     - 0
+     - +10.6 ps
+     - 0
+     - 0
+     - 
+   * - `bench_seeds_1 <bench_seeds_1.rst>`_
+     - almonte_emt, RTL
+     - errors and workload tests, 100 seeds at both periods, all passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `bank_bench_1 <bank_bench_1.rst>`_
+     - emt_bank, RTL
+     - bench of the bank alone, mutants 30 of 30 and 20 of 20 at both periods
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

@@ -1,5 +1,5 @@
 Bank ECO round that keeps the base's wires (bank_eco_2)
-=====================================================
+=======================================================
 
 The bank's ECO round of release 1.0 (bank_eco_1) destroyed the wire of every
 signal net and routed the bank again from a new global route once its 50 hold

@@ -1,5 +1,5 @@
 Base flow after the script and signature changes (flow_refactor_1)
-=================================================================
+==================================================================
 
 Commit 79d12cf changed the flow scripts that every base stage from the bank's
 placement and the top's clock tree on reads, and the signature of every stage:

@@ -62,10 +62,10 @@ emt_bank_943,core_area_um2,14870.3
 emt_bank_943,die_area_um2,15140.4
 emt_bank_943,excepted_endpoints,0
 emt_bank_943,exceptions,2
-emt_bank_943,hold_slack_ns,0.006868
+emt_bank_943,hold_slack_ns,0.010064
 emt_bank_943,period_ns,0.943
-emt_bank_943,power_mw,56.1737
-emt_bank_943,setup_slack_ns,0.020232
+emt_bank_943,power_mw,56.1757
+emt_bank_943,setup_slack_ns,0.01909
 emt_bank_943,synth_cells,9515
 emt_bank_943,timed_endpoints,9766
-emt_bank_943,wire_length_um,135461
+emt_bank_943,wire_length_um,135551

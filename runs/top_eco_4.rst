@@ -1,5 +1,5 @@
 Top ECO round that keeps the base's wires (top_eco_4)
-===================================================
+=====================================================
 
 The top's round of release 1.0 (top_eco_3) changed 8 cells and then routed
 every signal net of the top again. Of its 16,143 nets, 9,366 came out with

@@ -11,7 +11,8 @@ gds = "build/eco/almonte_emt/final.gds"
 [frozen]
 start = "build/almonte_emt/final.odb"
 keep = ["ports", "logic", "clock_tree"]
-reason = "timing ECO on the routed base revision, which may only size, swap and buffer"
+except = ["clkbuf_1_0__f_u_slot.request_clk", "clkbuf_1_1__f_u_slot.request_clk"]
+reason = "timing ECO on the routed base revision, which may only size, swap and buffer; the two leaf buffers of u_slot.request_clk take the RVT master, with the same pins and wires, to bring the lookup tag registers within the port skew limit at 943 ps"
 
 [[macro]]
 name = "fakeram_256x64"
