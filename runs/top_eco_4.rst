@@ -11,8 +11,9 @@ after the route.
 
 We ran it by hand at the make rule's settings (setup margin 15 ps, hold margin
 10 ps, 8 threads) on the routed base of release_1, which this build's base
-reproduces byte for byte, with the bank's views of the bank_eco_2 round
-(folder ``eco_inc/top2`` of the build cache). The bank's new round moved the
+reproduces byte for byte, with the bank's views of the bank_eco_2 round. The
+first trial (folder ``eco_inc/top2`` of the build cache) used the script of
+commit 0733a05. The bank's new round moved the
 bank's timing slightly, so the base read -1.8 ps of setup at 943 ps on these
 views, against +0.4 ps on the views of release 1.0.
 
@@ -25,13 +26,23 @@ views, against +0.4 ps on the views of release 1.0.
     after the round: setup slow 14.0 ps, hold fast 10.6 ps, hold slow 33.3 ps
     DRC CHECK .../final.odb: 184 markers, the base 184, 0 not in the base
 
-The repair made 7 Vt swaps with 7 pin swaps and 3 hold buffers. The global
+In the first trial the repair made 7 Vt swaps with 7 pin swaps and 3 hold buffers. The global
 router's incremental mode routed the buffers' 6 nets while the repair ran
 (80 um), and at its end found no other net to route again. The swapped cells
 keep their pins in the same places, so their nets kept their guides and lost
 only their wires. The detailed router's first iteration left 8 markers
 (5 shorts on M2, 2 on M3, 1 recheck) among the new wires, and its second
 iteration, still one that rips up no routed net, cleared them all.
+
+The round that closes the record (folder ``eco_inc/top3``, script of commit
+7138274) did the same with the two buffer swaps ahead of the repair::
+
+    after 2 Vt swaps of ECO_VT_SWAPS: setup slow -1.8 ps, hold fast 9.2 ps, hold slow 33.3 ps
+    cells: 3 added, 9 resized, 0 moved, 0 removed, 12 of 30782 (0.04%)
+    wires dropped by the global router: 34 nets, 0 of them on no changed cell
+    router violations 0, 37 nets touched by changed cells or pins, 252 clock wires put back (67 with their spacing rule, 3 before the route)
+    after the round: setup slow 14.0 ps, hold fast 10.6 ps, hold slow 33.3 ps
+    DRC CHECK .../final.odb: 184 markers, the base 184, 0 not in the base
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +51,8 @@ iteration, still one that rips up no routed net, cleared them all.
      - Round of release 1.0 (top_eco_3)
      - This round
    * - Cells changed
-     - 2 added, 6 Vt-swapped (0.03% of 30,782)
-     - 3 added, 7 Vt-swapped (0.03%)
+     - 2 added, 6 Vt-swapped (0.05% of 15,787 standard cells)
+     - 3 added, 9 Vt-swapped (0.08%, ``make eco-count``)
    * - Nets with the base's wires
      - 6,777 of 16,143
      - 16,116 of 16,143
@@ -59,4 +70,34 @@ iteration, still one that rips up no routed net, cleared them all.
      - +14.0 ps / +10.6 ps
    * - Wall time of the round
      - 1,659 s
-     - 1,629 s, beside the base build and the bank's sign-off
+     - 1,194 s, beside other runs
+
+The setup repair stopped at +14.0 ps against its 15 ps margin, as in the
+first trial.
+
+Port skew at 943 ps
+-------------------
+
+The sign-off run of the first trial (``signoff run
+signoff/almonte_emt_943.toml``, by hand) failed one item, and was stopped
+after it::
+
+    FAIL  clocks       15 of 16 items passed, 2612 s
+            fail port_skew/func/SS/clk: 0.047274 ns (at most 0.04715), u_slot.request_tag[4]$_DFF_P_/CLK at 0.4696, mean 0.5169; 9 of 155 port registers over
+
+47.27 ps is the base tree's own figure: the base's sign-off at 980 ps reads the
+same 0.047273 ns against its limit of 49 ps (5% of the period). The twelve
+lookup tag registers sit behind the gate of ``u_slot.request_clk``, whose two
+BUFx12 leaf buffers bring them 47.3 ps ahead of the mean of the 155 port
+registers. The round of release 1.0 read 47.06 ps and passed, only because its
+new route of the clock nets moved their parasitics. With every clock wire
+kept, the round must move the arrival itself, and a sink's pin load cannot do
+it (the twelve SLVT clock pins would add 0.17 fF to two BUFx12 leaves).
+
+The round now gives those two leaf buffers the RVT master ahead of the repair
+(``ECO_TOP_VT_SWAPS`` in ``eco/eco.mk``): the same footprint and pins, so the
+wires stay, and some 6 ps more delay at SS. They are listed under ``except`` of
+the ``[frozen]`` table with that reason. A clock net whose wire the global
+router drops when its buffer is swapped gets a copy of its base wire back
+before the detailed route, so that the new wires go round it, and the copy
+taken before the repair after the route.
