@@ -279,14 +279,14 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 1,933.0 um2
    * - `top_eco_4 <top_eco_4.rst>`_
      - almonte_emt, ECO revision
-     - ECO round routing only the changed nets
+     - ECO round routing only the changed nets, two leaf buffers Vt-swapped for port skew, SIGNOFF PASS at 943 ps (not release bars), own checks passing
      - 
-     - +14.0 ps (flow extraction)
+     - +14.0 ps
      - 0
      - +10.6 ps
      - 0
      - 0
-     - 
+     - 2,213.3 um2
    * - `bench_seeds_1 <bench_seeds_1.rst>`_
      - almonte_emt, RTL
      - errors and workload tests, 100 seeds at both periods, all passing

@@ -80,5 +80,21 @@ by the buffer that its base wire crosses, and fails on any other net that is
 routed again without a changed cell, and on any clock net whose wires differ
 (``tests/cases``, three bad cases).
 
-The sign-off run of this round is recorded in the README's targets table
-once it has run in the stage-by-stage build.
+Sign-off
+--------
+
+``signoff run signoff/emt_bank_943.toml`` on this round (by hand, 6 jobs,
+with the files of commit 847f70a) gave SIGNOFF PASS with 30 checks, and a run
+with ``--record`` and the files of commit 0733a05, which add the bank's own
+testbench, gave SIGNOFF PASS with 29 (record not applicable) and wrote the
+figures of ``emt_bank_943`` in ``runs/signoff.csv``. Setup +19.1 ps (SS),
+hold +10.1 ps (FF), IR drop 0.37% (2.59 mV), power 56.2 mW, clock skew 51.6
+ps, 11,814 cells, mutants 30 of 30 and 20 of 20 with the bank's own bench (29
+and 19 by the top's testbench alone, which binds at a release). Neither run
+was under the release bars.
+
+The script has changed twice since this round ran: it now copies the clock
+wires before the repair instead of before the route, puts a dropped clock
+wire back before the route, and applies ``ECO_VT_SWAPS`` (none at the bank).
+None of these acts on this round, in which no clock net was touched, but the
+round was not run again with the current script.

@@ -84,3 +84,38 @@ The closure stage still routes every signal net again after its hold repair.
 It is a stage of the base flow before sign-off, so no signed-off wire is
 disturbed, and its own record (top_closure_1) gives the margin that allows
 for the move of the fast-corner hold across that route.
+
+Sign-off and own checks
+-----------------------
+
+The same make ran both levels' sign-off at 980 ps under the release bars
+(``SIGNOFF_ARGS=--release``, 6 jobs) and the own checks of the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup SS / hold FF
+     - Mutants (all / control)
+   * - ``emt_bank``
+     - SIGNOFF PASS, 29 checks
+     - +35.7 ps / +4.8 ps
+     - 29 of 30 / 19 of 20 (the top's testbench; the bank's own bench is not counted at a release)
+   * - ``almonte_emt``
+     - SIGNOFF PASS, 30 checks
+     - +35.2 ps / +9.2 ps
+     - 30 of 30 / 19 of 20
+
+Every own check passed: both floorplan checks, Vt mix (bank 0.49%, top
+14.35%), four-state, scan shift, and flat timing (setup +26.9 ps SS, hold
++3.7 ps FF between registers, +9.8 ps at inputs). The top's sign-off ran a
+second time in the next make, because the bank's new testbench file joined
+its inputs, and passed again with the same figures. ``make handoff-base`` then
+built the base views with the new models (``reports/model_vs_sta.rpt``: 305
+ports and 1,218 arcs a view, largest optimism 0.09 ps, largest pessimism
+11.04 ps, every arc within 0.5 ps).
+
+A later ``make handoff-model-bad`` without ``SIGNOFF_ARGS=--release`` took the
+bank's sign-off for out of date, by its arguments, and emptied its folder
+before it was stopped. The run above had already been read by the hand-off.

@@ -101,3 +101,38 @@ the ``[frozen]`` table with that reason. A clock net whose wire the global
 router drops when its buffer is swapped gets a copy of its base wire back
 before the detailed route, so that the new wires go round it, and the copy
 taken before the repair after the route.
+
+Sign-off
+--------
+
+``signoff run signoff/almonte_emt_943.toml --record`` on this round (by hand,
+6 jobs, 3,218 s, with the bank's run of bank_eco_2 for its levels check; not
+under the release bars), which wrote the figures of ``almonte_emt_943`` in
+``runs/signoff.csv``::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS almonte_emt_943: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The port skew at func/SS is now 43.4 ps against 47.15 ps (``bus_wdata[3]`` the
+farthest from the mean of 516.9 ps), and ``[frozen]`` lists no except entry
+that matches no change. Setup +14.0 ps (SS), hold +10.6 ps (FF), clock skew
+92.7 ps, IR drop 0.98% (6.86 mV), power 457.1 mW, 15,790 cells.
+
+The project's own checks on this round and bank_eco_2, run by their make
+targets with the scratch folders as inputs (``make -f scripts/checks.mk`` and
+``-f scripts/checks_eco.mk``), all passed::
+
+    emt_bank floorplan check: PASS
+    almonte_emt floorplan check: PASS
+    VTMIX emt_bank SLVT 0.49% of 11814 standard cells in build/eco/emt_bank/final.odb, limit 35%: PASS
+    VTMIX almonte_emt SLVT 14.39% of 15790 standard cells in build/eco/almonte_emt/final.odb, limit 35%: PASS
+    SCAN PASS
+    ECOCOUNT emt_bank 50 of 11764 standard cells changed (0.43%), limit 4%: PASS
+    ECOCOUNT almonte_emt 12 of 15787 standard cells changed (0.08%), limit 4%: PASS
+    ECOWIRES PASS            (both levels, every clock net kept)
+    FLAT PASS                (setup +5.7 ps SS, hold +3.7 ps FF between registers, +10.7 ps at inputs)
+
+Not covered: the round and its sign-off were run by hand on the base of
+release_1, not by make in the stage-by-stage build, and not under the release
+bars. The hand-off views of this revision were not built.

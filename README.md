@@ -32,6 +32,12 @@ DR-17 to DR-21):
   only the nets of changed cells are routed, and every clock net keeps the
   base's wires exactly: the bank kept 12,284 nets and the top 16,116
   (bank_eco_2, top_eco_4). `make eco-wires` checks it net by net.
+- With the clock wires kept, the base tree's port skew (47.27 ps at SS) is
+  over the limit at 943 ps (47.15 ps); the round of 1.0 met it only because it
+  routed the clock nets again. The top's round now gives the two leaf buffers
+  of the lookup tag registers' gated branch the RVT master, with the same pins
+  and wires, listed under the ECO configuration's `[frozen]` except, and the
+  port skew is 43.4 ps (top_eco_4).
 - The hand-off timing models have early and late arcs. Each view is a max and
   a min library with the block's 5% derates inside the arcs, and `make
   handoff` compares every arc, read back in a wrapper, with the block's own
@@ -55,33 +61,38 @@ reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and measured results
 
-Every figure comes from run release_1 (record `runs/release_1.rst`), made from
-the files of commit 8ba5dde with the RTL of commit 1082aab, unless the last column
-names another run. The sign-off figures are those of the command's own
-report (`build/signoff/NAME/report.json`).
+The base revision's databases are those of release 1.0: the base flow of 1.1
+reproduced both levels' final DEF and netlists byte for byte
+(flow_refactor_1), and its sign-off runs at 980 ps, under the release bars and
+with the testbench of 1.1, gave the release_1 figures again. The ECO
+revision's figures are from the rounds of 1.1 (bank_eco_2, top_eco_4) and
+their sign-off runs, made by hand and not under the release bars (see Known
+weaknesses). The sign-off figures are those of the command's own report.
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +20.2 ps, hold +6.9 ps | release_1 |
-| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps | PASS, 31 checks: setup +15.5 ps (SS), hold +9.0 ps (FF), clock skew 92.2 ps | release_1, top_eco_3 |
-| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 2 added and 6 Vt-swapped (0.05%) | release_1, top_eco_3 (`make eco-count`) |
+| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +19.1 ps, hold +10.1 ps | release_1, flow_refactor_1 (release bars); bank_eco_2 |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, port skew 47.3 ps | PASS, 30 checks: setup +14.0 ps (SS), hold +10.6 ps (FF), clock skew 92.7 ps, port skew 43.4 ps (limit 47.15 ps) | release_1, flow_refactor_1 (release bars); top_eco_4 |
+| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 3 added and 9 Vt-swapped (0.08%) | bank_eco_2, top_eco_4 (`make eco-count`) |
+| Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,284 of 12,337 nets and 317 of 317 clock nets, top 16,116 of 16,143 and 252 of 252 | bank_eco_2, top_eco_4 (`make eco-wires`) |
 | Lookups per 16 cycles | at least 15 | 15 | 15 | bench `+test=workload` |
 | Latency, request to result | at most 13 cycles | 10 | 10 | bench `+test=workload` |
-| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +7.1 ps (SS), hold +4.2 ps (FF) between registers, +2.9 ps at inputs (the round of top_eco_2 failed by 2.8 ps) | release_1 (`make flat-timing`) |
-| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_1 (`make scan-shift`) |
-| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_1 (`make fourstate`) |
-| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.38% | release_1 (`make vt-mix`) |
-| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.38%, top 0.97% (6.78 mV) | release_1 |
+| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +5.7 ps (SS), hold +3.7 ps (FF) between registers, +10.7 ps at inputs | release_1, flow_refactor_1; top_eco_4 (`make flat-timing`) |
+| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_1, flow_refactor_1; top_eco_4 (`make scan-shift`) |
+| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_1, flow_refactor_1 (`make fourstate`) |
+| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.39% | release_1; top_eco_4 (`make vt-mix`) |
+| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.37% (2.59 mV), top 0.98% (6.86 mV) | release_1; bank_eco_2, top_eco_4 |
 | Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_1 (goals) |
 | Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_1 (`make floorplan-check-bank`) |
-| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_1 (`make floorplan-check-top`) |
-| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | top_place_4 |
+| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_1, top_eco_4 (`make floorplan-check-top`) |
+| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | top_place_4, flow_refactor_1 |
 | Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | release_1 (floorplan check, hand-off LEF check) |
 | Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | release_1 (sign-off routing) |
-| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,789 at the top | release_1 |
-| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20, top 30/30 and 19/20 | bank 29/30 and 19/20, top 30/30 and 19/20 | release_1 |
-| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | release_1 |
-| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_1 |
+| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,790 at the top | release_1; bank_eco_2, top_eco_4 |
+| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20 by the top's testbench (30/30 and 20/20 with the bank's own, bank_bench_1), top 30/30 and 19/20 | bank 30/30 and 20/20 with the bank's own testbench, 29/30 and 19/20 without it; top 30/30 and 19/20 | flow_refactor_1, bank_bench_1; bank_eco_2, top_eco_4 |
+| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | flow_refactor_1; bank_eco_2, top_eco_4 |
+| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_1; bank_eco_2, top_eco_4 |
+| Hand-off models against the block | (1.1) no arc optimistic by more than 0.5 ps | every arc of 305 ports a view within tolerance: largest optimism 0.09 ps (late), largest pessimism 11.0 ps (hold, `scan_in[5]`) | not built for the rounds of 1.1 | flow_refactor_1 (`make handoff-base`) |
 
 The specification's cell ceiling of 24,000 a bank is twice the corrected planned
 size of about 12,000. The first synthesis at the largest allowed size (`WAYS` =
@@ -119,7 +130,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   after the flow changes (flow_refactor_1), but the ECO rounds of 1.1 and
   their sign-off runs were made by hand on the release_1 base, which the new
   base reproduces byte for byte, not by make in one build (bank_eco_2,
-  top_eco_4).
+  top_eco_4), and not under the release bars. The bank's round ran with the
+  script of commit 847f70a, whose later changes do not act on it, and was not
+  run again. The hand-off views of the ECO revision were not built for these
+  rounds.
 - The ECO rounds rest on the detailed router's own behaviour: its first three
   iterations rip up no net that has wires. Where a new cell sits under a kept
   wire, the fourth iteration may move that wire, and 4 of the bank's nets
@@ -210,6 +224,10 @@ Each ECO round checks the router's markers of its base and of its own
 database in sessions of their own (`eco/drc_check.tcl`) and leaves no
 database when the round adds a marker.
 
+The sign-off runs' arguments are part of their signatures, so every make in
+one build must be given the same `SIGNOFF_ARGS`; a make without them takes
+the runs for out of date and starts them again.
+
 `make handoff` writes the views of each revision to `build/handoff/base` and
 `build/handoff/eco943`, each with a `MANIFEST.rst` that lists every file with
 the script and make target that wrote it (the views are listed in the
@@ -228,12 +246,13 @@ its settings change, not their dates (`scripts/signature.sh`), so a kept
 
     bash .ci/run
 
-It runs `make ci`: the model's and the design files' tests, the own checks' bad cases,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
-bank's flow through global placement, `signoff run --early` on the placed bank
-and on the top's netlist (synthesized against a budget view of the placed
-bank), and the floorplan and Vt checks of the placed bank. It passed on a clean
-clone of commit e73c645 with an empty HOME and no other environment, in 457 s
-on 15 cores shared with the release build, on a clean clone of ceb573c in
-501 s, and on a clean clone of a6f19f0 (the release's files but this
-sentence) in 464 s.
+It runs `make ci`: the model's and the design files' tests (the hand-off
+model comparison's failure cases among them), the own checks' bad cases, six
+more seeds of the errors and workload tests at both periods (`make
+bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
+levels (the bank's with its own testbench), the bank's flow through global
+placement, `signoff run --early` on the placed bank and on the top's netlist
+(synthesized against a budget view of the placed bank), and the floorplan and
+Vt checks of the placed bank. It passed on a clean clone of commit 3ecd4dc
+with an empty HOME and no other environment in 658 s, on 15 cores shared with
+two sign-off runs and an ECO round.
