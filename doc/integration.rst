@@ -447,7 +447,10 @@ linear interpolation of the tables themselves can reach about 1.5 ps between
 46 and 92 fF, as in any Liberty table.
 
 The figures below are from the model steps of ``flow/handoff.mk``, run on
-the hand-off databases, extraction and SDC of run release_1. The two modes
+the hand-off databases, extraction and SDC of run release_1. ``make
+handoff-base`` of run flow_refactor_1 gave the base's figures again. The ECO
+rows are those of the release 1.0 round (top_eco_3); the views of the 1.1
+rounds were not built. The two modes
 gave the same figures at every corner, since the mode changes no cone of a
 port. Optimism and pessimism are the largest of each kind (setup, hold, late,
 early), in ps.
