@@ -119,3 +119,8 @@ ports and 1,218 arcs a view, largest optimism 0.09 ps, largest pessimism
 A later ``make handoff-model-bad`` without ``SIGNOFF_ARGS=--release`` took the
 bank's sign-off for out of date, by its arguments, and emptied its folder
 before it was stopped. The run above had already been read by the hand-off.
+``make handoff-model-bad SIGNOFF_ARGS=--release`` then ran the bank's sign-off
+again (SIGNOFF PASS, 29 checks) and the failure case::
+
+    func SS: lkp_rsp_tag[0] early rise from clk is 9.45 ps optimistic, over the tolerance of 0.5 ps
+    the comparison fails on a model with one arc 10 ps optimistic, as it must
