@@ -206,11 +206,11 @@ if {[llength $untouched_dropped] > 0} {
 
 # The clock nets' double-spacing rule is lifted for the route and set back
 # after it. With the rule, the router read the tree's own tapered pin
-# connections as spacing faults (82 of the 115 markers after the bank's second
-# iteration named clknet_0_* nets) and routed those nets again. The rule's widths are
-# the layers' own, so no shape changes. The clock wires copied before the
-# repair are put back, and the router's check of the written database, run
-# after the round, shows that the new wires clear them.
+# connections as spacing faults (82 of the 115 markers after the bank's
+# second iteration named clknet_0_* nets) and routed those nets again. The
+# rule's widths are the layers' own, so no shape changes. The clock wires
+# copied before the repair are put back, and the router's check of the
+# written database, run after the round, shows that the new wires clear them.
 if {$changed == 0} {
   foreach {net wire} $clock_wires {
     odb::dbWire_destroy $wire
@@ -254,6 +254,7 @@ if {$changed == 0} {
     write_db $out/eco_failed.odb
     error "the router left $violations violations"
   }
+  check_nets_routed
 }
 
 # FILL AND SUPPLIES

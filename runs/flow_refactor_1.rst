@@ -124,3 +124,8 @@ again (SIGNOFF PASS, 29 checks) and the failure case::
 
     func SS: lkp_rsp_tag[0] early rise from clk is 9.45 ps optimistic, over the tolerance of 0.5 ps
     the comparison fails on a model with one arc 10 ps optimistic, as it must
+
+After this run, the routed-net check of ``flow/common/route.tcl`` moved into
+``check_nets_routed`` of ``flow/common/steps.tcl``, which the ECO round calls
+too. It reads the database and writes nothing, and the base was not built
+again with it.

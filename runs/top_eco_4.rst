@@ -133,6 +133,8 @@ targets with the scratch folders as inputs (``make -f scripts/checks.mk`` and
     ECOWIRES PASS            (both levels, every clock net kept)
     FLAT PASS                (setup +5.7 ps SS, hold +3.7 ps FF between registers, +10.7 ps at inputs)
 
-Not covered: the round and its sign-off were run by hand on the base of
+Not covered: the script has since gained a check that every net with more
+than one pin has wires after the route (``check_nets_routed``), which this
+round did not run. The round and its sign-off were run by hand on the base of
 release_1, not by make in the stage-by-stage build, and not under the release
 bars. The hand-off views of this revision were not built.

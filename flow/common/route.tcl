@@ -114,18 +114,7 @@ if {$violations > 0} {
   error "the router left $violations violations, see reports/route_drc.rpt and 5_2_route_failed.odb"
 }
 
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
-}
+check_nets_routed
 
 set antenna_violations [check_antennas -report_file $build/reports/antenna_route.rpt]
 if {$antenna_violations != 0} {

@@ -108,3 +108,20 @@ proc count_router_markers {report} {
   close $drc
   return $violations
 }
+
+# ROUTED NETS
+# Every signal net with more than one pin must carry wires.
+proc check_nets_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
+  }
+}

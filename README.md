@@ -133,7 +133,8 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   top_eco_4), and not under the release bars. The bank's round ran with the
   script of commit 847f70a, whose later changes do not act on it, and was not
   run again. The hand-off views of the ECO revision were not built for these
-  rounds.
+  rounds. The routed-net check shared by the route and the ECO rounds
+  (`check_nets_routed`) was added after both, and no build has run it yet.
 - The ECO rounds rest on the detailed router's own behaviour: its first three
   iterations rip up no net that has wires. Where a new cell sits under a kept
   wire, the fourth iteration may move that wire, and 4 of the bank's nets
