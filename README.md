@@ -68,6 +68,10 @@ with the testbench of 1.1, gave the release_1 figures again. The ECO
 revision's figures are from the rounds of 1.1 (bank_eco_2, top_eco_4) and
 their sign-off runs, made by hand and not under the release bars (see Known
 weaknesses). The sign-off figures are those of the command's own report.
+The runs' files: release_1 those of commit 8ba5dde, flow_refactor_1 of
+79d12cf (the sign-off runs with the testbench of 0733a05), bank_eco_2 of
+847f70a (its record run of 0733a05), top_eco_4 of 7138274, bench_seeds_1 and
+bank_bench_1 of bb56b67 with their testbenches.
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
