@@ -258,7 +258,7 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit 529e884
-(this commit's files but the README and the records) with an empty HOME and
-no other environment in 497 s, and on a clean clone of 3ecd4dc in 658 s, on
-15 cores shared with sign-off runs and an ECO round.
+Vt checks of the placed bank. It passed on a clean clone of commit 289bd53
+(this commit's files but this sentence) with an empty HOME and no other
+environment in 511 s, and earlier on clean clones of 529e884 (497 s) and
+3ecd4dc (658 s, on 15 cores shared with sign-off runs and an ECO round).
