@@ -8,7 +8,8 @@ budgets. Every finding below has a failing case, and the plan was changed for
 each one that has a fix. DR-1 to DR-11 come from that review. DR-12 to DR-16
 were found later, DR-12 to DR-15 by reading the plan again and DR-16 by the
 four-state run. DR-17 to DR-21 come from a reading of the release 1.0 hand-off
-(the ECO script, the hand-off views, the testbench and the flow scripts).
+(the ECO script, the hand-off views, the testbench and the flow scripts),
+and DR-22 from a measurement of the rounds of release 1.1.
 
 The last column names the tests and runs that cover each case. Bench tests are
 named by their ``+test`` argument; the sign-off command's bench check runs every
@@ -262,6 +263,20 @@ Own checks).
        pending list among the sign-off inputs.
      - The base's final DEF and netlists of both levels byte-identical to
        release 1.0's after the change (run flow_refactor_1)
+   * - DR-22
+     - The ECO rounds route with the clock nets' double-spacing rule lifted,
+       and the router's check after the round holds the new wires to the
+       layers' own spacing only. Two of the bank's re-routed nets and one of
+       the top's run beside a clock wire at one track pitch, half the rule's
+       spacing, at four places (longest run 0.636 um, beside
+       ``clknet_0_stage5_clk`` on M4).
+     - low
+     - Open. The coupling is in the extracted parasitics that sign-off times,
+       and every spacing is legal, but the rule's margin is lost there. A
+       round would have to route with the rule while the tree's tapered pin
+       connections are judged at the default spacing.
+     - ``make eco-ndr-spacing`` (own-checks-eco, a measurement without a
+       limit), its bad cases in ``make check-cases``. Run ndr_spacing_1
 
 Three points of the plan were corrected without a finding:
 

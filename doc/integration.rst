@@ -28,7 +28,10 @@ resized or whose pins it swapped, and the detailed router may move a kept net
 only where its wire crosses a new cell's pins. Every clock net keeps the
 base's wires exactly. In runs bank_eco_2 and top_eco_4 the bank kept 12,284
 of its 12,337 nets and the top 16,116 of its 16,143, and no clock net changed
-(``make eco-wires``). The sign-off state of each revision is given in the
+(``make eco-wires``). The new wires are routed with the clock nets'
+double-spacing rule lifted, and at four places a re-routed net runs beside a
+clock wire at one track pitch, three in each bank and one at the top (run
+ndr_spacing_1, ``make eco-ndr-spacing``). The sign-off state of each revision is given in the
 README. The ports, registers, encodings and
 timing at the ports are specified in the Almonte-EMT interface note. This note
 gives what the chip team needs to place and connect the block.

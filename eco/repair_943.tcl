@@ -209,8 +209,9 @@ if {[llength $untouched_dropped] > 0} {
 # connections as spacing faults (82 of the 115 markers after the bank's
 # second iteration named clknet_0_* nets) and routed those nets again. The
 # rule's widths are the layers' own, so no shape changes. The clock wires
-# copied before the repair are put back, and the router's check of the
-# written database, run after the round, shows that the new wires clear them.
+# copied before the repair are put back. The router's check of the written
+# database holds the new wires to the layers' own spacing only, so a new wire
+# may run beside a clock wire at half the rule's spacing (eco-ndr-spacing).
 if {$changed == 0} {
   foreach {net wire} $clock_wires {
     odb::dbWire_destroy $wire

@@ -307,6 +307,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 
      - 
      - 
+   * - `ndr_spacing_1 <ndr_spacing_1.rst>`_
+     - both, ECO revision
+     - clock rule spacing of the rounds' new wires: bank 8 pairs on 2 nets, top 4 on 1, all at the layers' own spacing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

@@ -3,6 +3,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 .PHONY: own-checks-eco eco-count eco-count-bank eco-count-top eco-wires eco-wires-bank eco-wires-top
+.PHONY: eco-ndr-spacing eco-ndr-spacing-bank eco-ndr-spacing-top
 
 # ECO REVISION CHECKS
 # The own checks of the base revision, run on the ECO databases and the 943 ps
@@ -12,7 +13,7 @@ OPENROAD ?= openroad
 # ECO netlists.
 own-checks-eco: $(ECO_BANK)/final.odb $(ECO_TOP)/final.odb $(SIGNOFF_OUT)/emt_bank_943.status \
   $(SIGNOFF_OUT)/almonte_emt_943.status
-	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix scan-shift flat-timing eco-count eco-wires \
+	$(MAKE) floorplan-check-bank floorplan-check-top vt-mix scan-shift flat-timing eco-count eco-wires eco-ndr-spacing \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) ECO_CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  CHECK_BANK_ODB=$(ECO_BANK)/final.odb CHECK_TOP_ODB=$(ECO_TOP)/final.odb CHECK_FLOORPLAN_ARGS=--routed \
 	  SCAN_BUILD=$(ECO_CHECKS_BUILD)/scan SCAN_BANK_NETLIST=$(ECO_BANK)/final.v SCAN_TOP_NETLIST=$(ECO_TOP)/final.v \
@@ -73,3 +74,28 @@ eco-wires-bank:
 
 eco-wires-top:
 	$(call eco_wires,almonte_emt,$(ECO_WIRES_TOP_FROZEN),$(ECO_WIRES_TOP))
+
+# CLOCK RULE SPACING
+# The round routes with the clock nets' double-spacing rule lifted (see the
+# ECO script), so a new wire may run at the layer's own spacing beside a clock
+# wire. This measures it: wires of the nets that the round changed against
+# clock wires with a rule, and the base in full for comparison. There is no
+# limit, and a DEF that cannot be read fails.
+ECO_NDR_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# $(1) design, $(2) frozen DEF, $(3) ECO DEF
+define eco_ndr_spacing
+	@mkdir -p $(ECO_CHECKS_BUILD)
+	@rm -f $(ECO_CHECKS_BUILD)/$(1)_ndr_spacing.rpt
+	@$(PYTHON) scripts/ndr_spacing.py --lef $(ECO_NDR_TECH_LEF) --worst 10 --base $(2) $(3) \
+	  > $(ECO_CHECKS_BUILD)/$(1)_ndr_spacing.rpt 2>&1 || { cat $(ECO_CHECKS_BUILD)/$(1)_ndr_spacing.rpt; exit 1; }
+	@cat $(ECO_CHECKS_BUILD)/$(1)_ndr_spacing.rpt
+endef
+
+eco-ndr-spacing: eco-ndr-spacing-bank eco-ndr-spacing-top
+
+eco-ndr-spacing-bank:
+	$(call eco_ndr_spacing,emt_bank,$(ECO_WIRES_BANK_FROZEN),$(ECO_WIRES_BANK))
+
+eco-ndr-spacing-top:
+	$(call eco_ndr_spacing,almonte_emt,$(ECO_WIRES_TOP_FROZEN),$(ECO_WIRES_TOP))

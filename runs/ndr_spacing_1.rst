@@ -1,0 +1,93 @@
+Clock rule spacing after the ECO rounds (ndr_spacing_1)
+=======================================================
+
+The 943 ps rounds route their changed nets with the clock nets' non-default
+rule lifted (double spacing, ``CTS_NDR_*``), because under the rule the
+detailed router reads the tree's own tapered pin connections as spacing
+faults (bank_eco_2). The clock wires are put back exactly, but the wires
+routed around them were only held to the layers' own spacing. We measured
+how often a re-routed or new net now runs beside a clock wire closer than the
+rule's spacing, with ``scripts/ndr_spacing.py`` (``make eco-ndr-spacing``), on
+the DEF files of the rounds of bank_eco_2 and top_eco_4 against the base of
+release_1.
+
+Method
+------
+
+Every wire, router patch and via pad of a measured net is a rectangle, with
+the widths of the tech LEF or of the net's rule. A pair is one such shape and
+one shape of a clock net that carries a rule, on the same layer, with a
+positive parallel run and an edge-to-edge spacing below the rule's spacing.
+Shapes at the clock nets' tapered ends, where the default rule holds, are
+listed apart. In the round's DEF only nets whose wiring differs from the
+base's, or that are new, are measured. The base is measured in full.
+
+Results
+-------
+
+::
+
+    NDR_SPACING base .../emt_bank/final.def: 12020 non-clock nets measured (all routed), 37 clock nets with a rule; 0 pairs under the rule spacing ...
+    NDR_SPACING eco .../emt_bank/final.def: 103 non-clock nets measured (53 re-routed, 50 new), 37 clock nets with a rule; 8 pairs under the rule spacing on 2 nets beside 3 clock nets, min spacing 0.018 um, run 0.944 um, 0 under the default spacing
+    NDR_SPACING base .../almonte_emt/final.def: 15886 non-clock nets measured (all routed), 67 clock nets with a rule; 0 pairs under the rule spacing ...
+    NDR_SPACING eco .../almonte_emt/final.def: 32 non-clock nets measured (29 re-routed, 3 new), 67 clock nets with a rule; 4 pairs under the rule spacing on 1 nets beside 1 clock nets, min spacing 0.018 um, run 0.392 um, 0 under the default spacing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Clock net
+     - Layer
+     - Spacing, rule
+     - Parallel run
+   * - bank
+     - ``_01728_``
+     - ``clknet_0_stage5_clk``
+     - M4
+     - 0.024 um, 0.048 um
+     - 0.636 um
+   * - bank
+     - ``_01728_``
+     - ``u_repair.row_clk``
+     - M3
+     - 0.018 um, 0.036 um
+     - 0.093 um
+   * - bank
+     - ``_01259_``
+     - ``delaynet_6_clk``
+     - M3
+     - 0.018 um, 0.036 um
+     - 0.039 um
+   * - top
+     - ``_01338_``
+     - ``clknet_0_u_slot.key_clk``
+     - M3
+     - 0.018 um, 0.036 um
+     - 0.285 um
+
+Both bases have no pair, so the base route honoured the rule. Each round has
+a few, all at exactly one track pitch (the layer's own spacing) and none
+closer, at four places in all. The other pairs of the counts are via pads at
+the same places. The bank is the partition master, so each of the eight
+copies has its three places. The router's check of each round
+(``eco/drc_check.tcl``) has no marker there, so it does not hold the rule's
+spacing, and the ECO script's comment that said it showed the new wires
+clearing the clock wires was corrected.
+
+Not covered
+-----------
+
+- Only parallel edges are measured, not corner-to-corner, end-of-line or
+  via-cut spacing, and neither cell pins nor obstructions.
+- The 280 clock nets of the bank and 185 of the top that carry no rule (the
+  tree's lower levels) are held to the default spacing and not measured.
+- The top's DEF holds the top's nets only, so top wires over a bank are not
+  measured against the bank's clock wires.
+- The coupling that these runs add to the clock nets was not extracted or
+  timed apart. Sign-off timed each round's parasitics as extracted, these
+  wires included.
+
+The probe fails on a DEF that it cannot read in full (``make check-cases``:
+an unknown word in a net's wiring, a file that ends inside NETS) and, with
+``--max-pairs 0``, on a hand-made pair at the default spacing.

@@ -21,7 +21,10 @@ results and records below, but the release build of 1.1, one uninterrupted
 `make -k -j3 signoff handoff SIGNOFF_ARGS=--release` from an empty build at
 the release commit, has not run. Until it has, release 1.0 is the signed-off
 state, and the 1.1 figures below are from the runs that each names, not from
-a release build.
+a release build. The commits after eec277b add a measurement of the ECO
+rounds' wires beside clock wires (`make eco-ndr-spacing`, run
+ndr_spacing_1) and correct a comment of the ECO script, and change no
+database.
 
 Changes since 1.0, each found by a reading of the 1.0 hand-off (design review
 DR-17 to DR-21):
@@ -122,6 +125,7 @@ changed cells. Both are part of `make signoff`.
 | `flat-timing` | both netlists with each copy's parasitics in sta, every endpoint (registers, SRAM pins, inputs, outputs) for setup and hold at SS and FF in both modes, port budgets from the top's own reference; insertion delay and skew shown | `make flat-timing-bad` (the same run at 700 ps must fail on negative slack) |
 | `eco-count` | standard cells that the ECO round sized, swapped, added, removed or moved against the frozen database, at most 4% at each level | `make check-cases` (CI) |
 | `eco-wires` | every clock net of the ECO revision with the base's wires exactly, and every other net too unless it is on a changed cell, its pins changed or its base wire crosses a changed cell | `make check-cases` (CI) |
+| `eco-ndr-spacing` | a measurement without a limit: wires of the nets that an ECO round re-routed or added, closer to a clock wire than its rule's double spacing, with the base in full for comparison | `make check-cases` (CI), a pair at the default spacing with `--max-pairs 0`, an unparsed wiring word and a cut file |
 | `bench-seeds` (CI) | the errors and workload tests with six more seeds at both periods | run bench_seeds_1, with the testbench of release 1.0 |
 | model comparison (`make handoff`) | every arc of the hand-off models, read back in a wrapper, within 0.5 ps of the block's own timing | `make handoff-model-bad`, `tests/test_handoff_model.py` (CI) |
 
@@ -145,10 +149,13 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   were moved so (bank_eco_2). `make eco-wires` names each such net by the cell
   that its base wire crosses.
 - The ECO route lifts the clock nets' double-spacing rule, because the router
-  reads the tree's tapered pin connections as spacing faults under it. The
-  new nets of a round may therefore run at the layers' own spacing beside a
-  clock wire, not at twice it. The clock wires themselves are put back
-  exactly.
+  reads the tree's tapered pin connections as spacing faults under it, and
+  its check after the round holds new wires to the layers' own spacing only.
+  Two of the bank's re-routed nets and one of the top's run beside a clock
+  wire at one track pitch, half the rule's spacing, at four places (longest
+  run 0.636 um, run ndr_spacing_1 on the rounds of bank_eco_2 and top_eco_4,
+  DR-22). The clock wires themselves are put back exactly, and sign-off
+  times the extracted coupling.
 - The router's own check reads 154 markers on the signed-off base of the bank
   and 184 on the top's, end-of-line keep-outs and spacing at its patches,
   which sign-off's DRC and routing checks pass. A round is held to the
@@ -191,7 +198,7 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 | `signoff/` | sign-off configuration by level and revision, locked limits, pending items |
 | `eco/` | the ECO revision at 943 ps: repair round, constraints at 943 ps, make rules |
 | `designs/` | the bank's design file, and both levels' design files at 943 ps |
-| `scripts/` | the project's own checks (floorplan and scan rules, Vt mix, four-state run, scan shift, flat timing) |
+| `scripts/` | the project's own checks (floorplan and scan rules, Vt mix, four-state run, scan shift, flat timing, the ECO's changed cells, kept wires and clock rule spacing) |
 | `tests/` | model and design-file tests, the own checks' bad cases, the four-state and scan shift benches |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
