@@ -75,6 +75,27 @@ copies has its three places. The router's check of each round
 spacing, and the ECO script's comment that said it showed the new wires
 clearing the clock wires was corrected.
 
+A trial fix
+-----------
+
+We ran the bank's round once more with the 99 signal nets that it routes
+given the clock rule for the detailed route, and lifted from them after it
+(a copy of the ECO script, 8 threads, folder ``eco_inc/bank_ndr`` of the build
+cache). The router's first iteration ended with 233 markers (31 with the
+rule lifted) and its third with 128. The later iterations, which may rip up
+any net, moved leaf clock nets (which carry no rule) out of the way, so with
+the clock wires put back the router's check read 5 shorts that the base does not have::
+
+    violation type: Short | srcs: net:_01758_ net:clknet_3_1_0_stage4_clk | bbox = (48.8520, 72.2650) - (48.8700, 72.5270) on Layer M3
+    violation type: Short | srcs: net:index_s4\[1\] net:clknet_3_3_0_stage5_clk | bbox = (40.7110, 67.1760) - (41.0630, 67.1940) on Layer M2
+    DRC CHECK .../eco_inc/bank_ndr/final.odb: 159 markers, the base 154, 5 not in the base
+
+The rule on every changed net is too strict (it also doubles their spacing to
+each other and to cell pins), so the round stays as it is. A fix would route
+only the few nets that the measurement names a second time, under the rule,
+and keep the round if that route ends in its first three iterations, which
+rip up no other net. That was not tried.
+
 Not covered
 -----------
 
