@@ -91,10 +91,37 @@ the clock wires put back the router's check read 5 shorts that the base does not
     DRC CHECK .../eco_inc/bank_ndr/final.odb: 159 markers, the base 154, 5 not in the base
 
 The rule on every changed net is too strict (it also doubles their spacing to
-each other and to cell pins), so the round stays as it is. A fix would route
-only the few nets that the measurement names a second time, under the rule,
-and keep the round if that route ends in its first three iterations, which
-rip up no other net. That was not tried.
+each other and to cell pins). A second trial routed only the two nets that the
+measurement names (``_01728_``, ``_01259_``) once more on the round's
+database, under the rule and with the clock rules lifted as in the round
+(4 threads, ``eco_inc/bank_ndr2``). The router left 4, 5 and 3 markers after
+its first three iterations and none after the fourth. The result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Round (bank_eco_2)
+     - Second route of 2 nets
+   * - Pairs under the clock rule spacing
+     - 8 on 2 nets
+     - 0
+   * - Router check markers (base 154)
+     - 154, 0 new
+     - 154, 0 new
+   * - Clock nets with the base's wires
+     - 317 of 317
+     - 317 of 317
+   * - ``make eco-wires``
+     - PASS
+     - FAIL, ``_00316_`` moved with no changed cell
+
+The fourth iteration, which may rip up any net, moved one untouched net
+(``_00316_``) to make room, so this trial breaks the rule that the round keeps
+every untouched net's wires, and the round stays as it is. The segments that
+the second route made under the rule are written as ``TAPERRULE CTS_NDR_0``
+once the rule is taken off the net again, and the measurement reads them with
+that rule's widths. The trial's database was not signed off.
 
 Not covered
 -----------

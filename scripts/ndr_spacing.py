@@ -235,11 +235,16 @@ def parse_wiring(tokens, position, net, number, via_names):
         layer = tokens[position]
         position += 1
         taper = False
+        segment_rule = None
         if tokens[position] == 'TAPER':
             taper = True
             position += 1
-        elif tokens[position] in ('TAPERRULE', 'STYLE'):
-            raise ParseError(f'statement at line {number}: net {net["name"]}: {tokens[position]} is not supported')
+        elif tokens[position] == 'TAPERRULE':
+            # A segment routed under a rule that the net no longer carries
+            segment_rule = tokens[position + 1]
+            position += 2
+        elif tokens[position] == 'STYLE':
+            raise ParseError(f'statement at line {number}: net {net["name"]}: STYLE is not supported')
         items = []
         last = None
         seen_via = False
@@ -275,7 +280,7 @@ def parse_wiring(tokens, position, net, number, via_names):
                 raise ParseError(f'statement at line {number}: net {net["name"]}: unexpected "{word}" in wiring')
         if not items or items[0][0] != 'point':
             raise ParseError(f'statement at line {number}: net {net["name"]}: routing statement on {layer} has no start point')
-        net['wiring'].append((layer, taper, items))
+        net['wiring'].append((layer, taper, segment_rule, items))
         if tokens[position] != 'NEW':
             return position
         position += 1
@@ -343,11 +348,16 @@ def net_shapes(net, design, tech_layers, tech_vias):
     units = design.units
     rule = design.rules.get(net['rule']) if net['rule'] else None
     shapes = []
-    for layer, taper, items in net['wiring']:
+    for layer, taper, segment_rule, items in net['wiring']:
         if layer not in tech_layers:
             raise ParseError(f'net {net["name"]}: layer {layer} is no routing layer of the LEF')
         width = round(tech_layers[layer]['width'] * units)
-        if rule is not None and not taper and layer in rule:
+        if segment_rule is not None:
+            if segment_rule not in design.rules:
+                raise ParseError(f'net {net["name"]}: TAPERRULE names undefined rule {segment_rule}')
+            if layer in design.rules[segment_rule]:
+                width = design.rules[segment_rule][layer]['WIDTH']
+        elif rule is not None and not taper and layer in rule:
             width = rule[layer]['WIDTH']
         half = width // 2
         previous = None

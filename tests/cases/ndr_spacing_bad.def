@@ -23,7 +23,7 @@ NETS 3 ;
       NEW M2 ( 4000 1036 ) ( 4500 * )
     ;
     - eco_net ( PIN eco_net ) + USE SIGNAL
-      + ROUTED M4 ( 1500 2048 ) ( 2500 * )
+      + ROUTED M4 TAPERRULE CTS_NDR_0 ( 1500 2048 ) ( 2500 * )
     ;
 END NETS
 END DESIGN
