@@ -272,9 +272,10 @@ Own checks).
        ``clknet_0_stage5_clk`` on M4).
      - low
      - Open. The coupling is in the extracted parasitics that sign-off times,
-       and every spacing is legal, but the rule's margin is lost there. A
-       round would have to route with the rule while the tree's tapered pin
-       connections are judged at the default spacing.
+       and every spacing is legal, but the rule's margin is lost there. Two
+       trials failed: the rule on every changed net left shorts with leaf
+       clock nets, and a second route of the two named nets under the rule
+       cleared the spacing but moved an untouched net.
      - ``make eco-ndr-spacing`` (own-checks-eco, a measurement without a
        limit), its bad cases in ``make check-cases``. Run ndr_spacing_1
 
