@@ -216,7 +216,8 @@ Own checks).
        before the route and put back after it. A net whose base wire crosses a
        new cell's pins may be moved off them.
      - ``make eco-wires`` (own-checks-eco) on both rounds, with its bad cases in
-       ``make check-cases``. Runs bank_eco_2 and top_eco_4
+       ``make check-cases``. Runs bank_eco_2 and top_eco_4, and the release
+       build release_2
    * - DR-18
      - The hand-off models held one clock-to-output arc an output and no derate.
        Against the block's own timing they were optimistic by up to 143.4 ps for
@@ -227,8 +228,8 @@ Own checks).
        ``read_liberty -max`` and ``-min`` (integration notes, Timing models and
        OCV).
      - ``make handoff`` compares every arc of the read-back pair with the block's
-       timing within 0.5 ps. ``make handoff-model-bad`` and
-       ``tests/test_handoff_model.py``
+       timing within 0.5 ps, at both revisions in release_2. ``make
+       handoff-model-bad`` and ``tests/test_handoff_model.py``
    * - DR-19
      - Sections of ``+test=errors`` expected a fixed error flag for a random key.
        Where the key's bucket held an uncorrectable word left by an earlier

@@ -159,7 +159,9 @@ the levels is timed in flat timing and in the sign-off command's port budgets.
 The sign-off command reads the skew of ``clk`` among the top's own sinks as
 92.7 ps, and the spread of arrival over the registers on port paths as 47.3 ps,
 within its bar of 5% of the period (``clock_skew_ns`` and ``port_skew_ns`` of
-release_1).
+release_1 and release_2). At 943 ps the bar is 47.15 ps, and the ECO
+revision reads 43.4 ps with the RVT leaf buffers of the lookup tag
+registers' gated branch (release_2).
 
 Reset sequencing
 ----------------
@@ -282,14 +284,15 @@ in the chip's grid up to the straps is outside it.
      - ECO (943 ps)
    * - ``emt_bank``
      - 2.0%
-     - 0.35%
-     - 0.35%
+     - 0.35% (2.47 mV)
+     - 0.37% (2.59 mV)
    * - ``almonte_emt``, top grid
      - 1.0%
      - 0.95% (6.65 mV)
-     - 0.97% (6.79 mV)
+     - 0.98% (6.86 mV)
 
-The figures are the worst of VDD and VSS in the sign-off runs of release_1.
+The figures are the worst of VDD and VSS in the sign-off runs of release_2
+(release 1.1).
 
 Hand-off views
 --------------
@@ -449,11 +452,9 @@ alone is 5% of a path of 200 ps or more. At loads far from the SDC's, the
 linear interpolation of the tables themselves can reach about 1.5 ps between
 46 and 92 fF, as in any Liberty table.
 
-The figures below are from the model steps of ``flow/handoff.mk``, run on
-the hand-off databases, extraction and SDC of run release_1. ``make
-handoff-base`` of run flow_refactor_1 gave the base's figures again. The ECO
-rows are those of the release 1.0 round (top_eco_3); the views of the 1.1
-rounds were not built. The two modes
+The figures below are from the model steps of ``flow/handoff.mk`` in the
+release build of 1.1 (run release_2), on the hand-off databases, extraction
+and SDC of both revisions. The two modes
 gave the same figures at every corner, since the mode changes no cone of a
 port. Optimism and pessimism are the largest of each kind (setup, hold, late,
 early), in ps.
@@ -480,12 +481,12 @@ early), in ps.
    * - ECO
      - SS
      - 305, 1,218
-     - -0.07, -0.27, 0.09, -0.48
-     - 6.53, 11.04, 0.54, 2.19
+     - -0.06, -0.27, 0.09, -0.49
+     - 6.54, 11.04, 0.53, 2.19
    * - ECO
      - FF
      - 305, 1,218
-     - -0.05, -0.17, 0.02, -0.21
+     - -0.06, -0.17, 0.03, -0.18
      - 4.97, 4.07, 0.50, 0.88
 
 The largest pessimism is at the long scan nets (``scan_in[9]`` for setup,

@@ -307,6 +307,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 
      - 
      - 
+   * - `release_2 <release_2.rst>`_
+     - both levels, both revisions
+     - release build of 1.1 from an empty build, one make, SIGNOFF PASS at all four configurations (release bars), base and ECO databases byte-identical to release_1, bank_eco_2 and top_eco_4
+     - +35.7 ps bank, +35.2 ps top
+     - +19.1 ps bank, +14.0 ps top
+     - 0
+     - +4.8 ps bank, +9.2 ps top at 980 ps; +10.1 ps and +10.6 ps at 943 ps
+     - 0
+     - 0
+     - 
    * - `ndr_spacing_1 <ndr_spacing_1.rst>`_
      - both, ECO revision
      - clock rule spacing of the rounds' new wires: bank 8 pairs on 2 nets, top 4 on 1, all at the layers' own spacing

@@ -14,17 +14,20 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**Release 1.0 is signed off at both revisions** (git tag `release-1.0`, run
-release_1, record `runs/release_1.rst`). **Release 1.1 is prepared on main
-and not yet released.** Its changes were each run stage by stage, with the
-results and records below, but the release build of 1.1, one uninterrupted
-`make -k -j3 signoff handoff SIGNOFF_ARGS=--release` from an empty build at
-the release commit, has not run. Until it has, release 1.0 is the signed-off
-state, and the 1.1 figures below are from the runs that each names, not from
-a release build. The commits after eec277b add a measurement of the ECO
-rounds' wires beside clock wires (`make eco-ndr-spacing`, run
-ndr_spacing_1) and correct a comment of the ECO script, and change no
-database.
+**Release 1.1 is signed off at both revisions** (git tag `release-1.1` on
+commit eec277b, run release_2, record `runs/release_2.rst`). One
+uninterrupted `make -k -j3 signoff handoff SIGNOFF_ARGS=--release
+SIGNOFF_THREADS=6` from an empty build at eec277b ended with exit 0 in
+4 h 3 min: SIGNOFF PASS under the release bars at `emt_bank`, `almonte_emt`,
+`emt_bank_943` and `almonte_emt_943`, every own check passing on both
+revisions, and both hand-off trees built with the model comparison passing
+at every port. The base's final DEF and netlists are byte-identical to
+release 1.0's, and the ECO rounds' to those of bank_eco_2 and top_eco_4.
+Release 1.0 stays under the tag `release-1.0`. The commits after eec277b add
+a measurement of the ECO rounds' wires beside clock wires (`make
+eco-ndr-spacing`, run ndr_spacing_1, DR-22) with its trials, correct a
+comment of the ECO script and bring the documents up to date. They change no
+database, and the measurement did not run in the release build.
 
 Changes since 1.0, each found by a reading of the 1.0 hand-off (design review
 DR-17 to DR-21):
@@ -64,42 +67,39 @@ reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and measured results
 
-The base revision's databases are those of release 1.0: the base flow of 1.1
-reproduced both levels' final DEF and netlists byte for byte
-(flow_refactor_1), and its sign-off runs at 980 ps, under the release bars and
-with the testbench of 1.1, gave the release_1 figures again. The ECO
-revision's figures are from the rounds of 1.1 (bank_eco_2, top_eco_4) and
-their sign-off runs, made by hand and not under the release bars (see Known
-weaknesses). The sign-off figures are those of the command's own report.
-The runs' files: release_1 those of commit 8ba5dde, flow_refactor_1 of
-79d12cf (the sign-off runs with the testbench of 0733a05), bank_eco_2 of
-847f70a (its record run of 0733a05), top_eco_4 of 7138274, bench_seeds_1 and
-bank_bench_1 of bb56b67 with their testbenches.
+Every figure below is from the release build of 1.1 (release_2, files of
+commit eec277b) unless the row names another run. The base revision's
+databases are those of release 1.0, so its figures equal release_1's, and the
+ECO rounds are those of bank_eco_2 and top_eco_4, so their records hold for
+the release. The sign-off figures are those of the command's own report.
+Other runs' files: flow_refactor_1 of 79d12cf, bank_bench_1 and
+bench_seeds_1 of bb56b67 with their testbenches, ndr_spacing_1 of 2f74753 to
+918a6a4.
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +19.1 ps, hold +10.1 ps | release_1, flow_refactor_1 (release bars); bank_eco_2 |
-| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, port skew 47.3 ps | PASS, 30 checks: setup +14.0 ps (SS), hold +10.6 ps (FF), clock skew 92.7 ps, port skew 43.4 ps (limit 47.15 ps) | release_1, flow_refactor_1 (release bars); top_eco_4 |
-| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 3 added and 9 Vt-swapped (0.08%) | bank_eco_2, top_eco_4 (`make eco-count`) |
-| Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,284 of 12,337 nets and 317 of 317 clock nets, top 16,116 of 16,143 and 252 of 252 | bank_eco_2, top_eco_4 (`make eco-wires`) |
-| Lookups per 16 cycles | at least 15 | 15 | 15 | bench `+test=workload` |
-| Latency, request to result | at most 13 cycles | 10 | 10 | bench `+test=workload` |
-| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +5.7 ps (SS), hold +3.7 ps (FF) between registers, +10.7 ps at inputs | release_1, flow_refactor_1; top_eco_4 (`make flat-timing`) |
-| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_1, flow_refactor_1; top_eco_4 (`make scan-shift`) |
-| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_1, flow_refactor_1 (`make fourstate`) |
-| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.39% | release_1; top_eco_4 (`make vt-mix`) |
-| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35%, top 0.95% (6.65 mV) | bank 0.37% (2.59 mV), top 0.98% (6.86 mV) | release_1; bank_eco_2, top_eco_4 |
-| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_1 (goals) |
-| Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_1 (`make floorplan-check-bank`) |
-| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_1, top_eco_4 (`make floorplan-check-top`) |
-| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | top_place_4, flow_refactor_1 |
-| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | release_1 (floorplan check, hand-off LEF check) |
-| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | release_1 (sign-off routing) |
-| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,790 at the top | release_1; bank_eco_2, top_eco_4 |
-| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20 by the top's testbench (30/30 and 20/20 with the bank's own, bank_bench_1), top 30/30 and 19/20 | bank 30/30 and 20/20 with the bank's own testbench, 29/30 and 19/20 without it; top 30/30 and 19/20 | flow_refactor_1, bank_bench_1; bank_eco_2, top_eco_4 |
-| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | flow_refactor_1; bank_eco_2, top_eco_4 |
-| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_1; bank_eco_2, top_eco_4 |
-| Hand-off models against the block | (1.1) no arc optimistic by more than 0.5 ps | every arc of 305 ports a view within tolerance: largest optimism 0.09 ps (late), largest pessimism 11.0 ps (hold, `scan_in[5]`) | not built for the rounds of 1.1 | flow_refactor_1 (`make handoff-base`) |
+| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +19.1 ps (SS), hold +10.1 ps (FF) | release_2 (release bars) |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, port skew 47.3 ps | PASS, 31 checks: setup +14.0 ps (SS), hold +10.6 ps (FF), clock skew 92.7 ps, port skew 43.4 ps (limit 47.15 ps) | release_2 (release bars) |
+| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 3 added and 9 Vt-swapped (0.08%) | release_2 (`make eco-count`) |
+| Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,284 of 12,337 nets and 317 of 317 clock nets, top 16,116 of 16,143 and 252 of 252 | release_2 (`make eco-wires`) |
+| Lookups per 16 cycles | at least 15 | 15 | 15 | release_2 (bench `+test=workload`) |
+| Latency, request to result | at most 13 cycles | 10 | 10 | release_2 (bench `+test=workload`) |
+| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +5.7 ps (SS), hold +3.7 ps (FF) between registers, +10.7 ps at inputs | release_2 (`make flat-timing`) |
+| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_2 (`make scan-shift`) |
+| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_2 (`make fourstate`) |
+| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.39% | release_2 (`make vt-mix`) |
+| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35% (2.47 mV), top 0.95% (6.65 mV) | bank 0.37% (2.59 mV), top 0.98% (6.86 mV) | release_2 |
+| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_2 (goals) |
+| Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_2 (`make floorplan-check-bank`) |
+| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_2 (`make floorplan-check-top`) |
+| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | release_2 (`make floorplan-check-top`) |
+| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | release_2 (floorplan check, hand-off LEF check) |
+| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | release_2 (sign-off routing, floorplan check) |
+| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,790 at the top | release_2 |
+| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20 by the top's testbench, which alone counts at a release (30/30 and 20/20 with the bank's own, bank_bench_1), top 30/30 and 19/20 | the same: bank 29/30 and 19/20 (30/30 and 20/20 with the bank's own, bank_eco_2), top 30/30 and 19/20 | release_2; bank_bench_1, bank_eco_2 |
+| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | release_2 |
+| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_2 |
+| Hand-off models against the block | (1.1) no arc optimistic by more than 0.5 ps | every arc of 305 ports a view within tolerance: largest optimism 0.09 ps (late, `scan_out[19]` at SS), largest pessimism 11.0 ps (hold, `scan_in[5]`) | every arc within tolerance: largest optimism 0.09 ps (late, `scan_out[19]` at SS), largest pessimism 11.0 ps (hold, `scan_in[5]`) | release_2 (`make handoff`) |
 
 The specification's cell ceiling of 24,000 a bank is twice the corrected planned
 size of about 12,000. The first synthesis at the largest allowed size (`WAYS` =
@@ -134,15 +134,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- The release build of 1.1 has not run. The base's databases were rebuilt
-  after the flow changes (flow_refactor_1), but the ECO rounds of 1.1 and
-  their sign-off runs were made by hand on the release_1 base, which the new
-  base reproduces byte for byte, not by make in one build (bank_eco_2,
-  top_eco_4), and not under the release bars. The bank's round ran with the
-  script of commit 847f70a, whose later changes do not act on it, and was not
-  run again. The hand-off views of the ECO revision were not built for these
-  rounds. The routed-net check shared by the route and the ECO rounds
-  (`check_nets_routed`) was added after both, and no build has run it yet.
+- The ECO rounds of the release are those that bank_eco_2 and top_eco_4 made
+  by hand, byte for byte. Their sign-off runs under the release bars were
+  made in release_2, but the rounds' records (the before-and-after tables,
+  router iterations) are those two runs'.
 - The ECO rounds rest on the detailed router's own behaviour: its first three
   iterations rip up no net that has wires. Where a new cell sits under a kept
   wire, the fourth iteration may move that wire, and 4 of the bank's nets
@@ -154,8 +149,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   Two of the bank's re-routed nets and one of the top's run beside a clock
   wire at one track pitch, half the rule's spacing, at four places (longest
   run 0.636 um, run ndr_spacing_1 on the rounds of bank_eco_2 and top_eco_4,
-  DR-22). The clock wires themselves are put back exactly, and sign-off
-  times the extracted coupling.
+  which the release reproduces byte for byte, DR-22). The clock wires
+  themselves are put back exactly, sign-off times the extracted coupling and
+  holds rule nets to the LEF's spacing only. Two trials of a fix failed
+  (ndr_spacing_1).
 - The router's own check reads 154 markers on the signed-off base of the bank
   and 184 on the top's, end-of-line keep-outs and spacing at its patches,
   which sign-off's DRC and routing checks pass. A round is held to the
@@ -174,7 +171,7 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   limit. A rebuild of release 1.0 from a clean checkout of bb56b67 read 28 of
   30 at the bank at 980 ps with 21 among the survivors, so on a loaded
   machine the proof can run out of time. Our runs since then all read 29 of
-  30 by the top's testbench.
+  30 by the top's testbench, release_2 at both bank configurations included.
 - The hand-off models' checks are scalar at the SDC's driver slew, the output
   tables are compared at the SDC's 4 fF load only, and the clock tree path
   arcs of `write_timing_model` are left as written (without derate, and at
