@@ -165,7 +165,12 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   top's mutant `st_uncorrectable` of `u_bank6`. Each changes a bank output only
   while the bank is held by reset or its sweep, which the top gates off. The
   bank's own bench catches both bank mutants in the runs that count it
-  (bank_bench_1).
+  (bank_bench_1). An assertion of the zero rule on every bank instance's pins
+  in the top's testbench held in the 24 RTL runs of `make bench-seeds`
+  (2,792 to 8,120 bank cycles judged a run), but the sign-off command's design
+  check refuses a bench that reaches inside the design (`bench/inside`, 72
+  places), so it was not kept and the rule is checked at the bank's own
+  bench only.
 - Mutant 21 of the bank (`lookup_s4` while the bank is held) changes no
   output, and the command proves it so in 7 to 8 s of CPU against its 10 s
   limit. A rebuild of release 1.0 from a clean checkout of bb56b67 read 28 of
@@ -262,7 +267,8 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit 289bd53
-(this commit's files but this sentence) with an empty HOME and no other
-environment in 511 s, and earlier on clean clones of 529e884 (497 s) and
-3ecd4dc (658 s, on 15 cores shared with sign-off runs and an ECO round).
+Vt checks of the placed bank. It passed on a clean clone of commit acfeabc
+(the release record; later commits change the README only) with an empty
+HOME and no other environment in 581 s, beside other runs, and earlier on
+clean clones of 536e542 (468 s), 2f74753 (465 s), 289bd53 (511 s) and
+529e884 (497 s).
