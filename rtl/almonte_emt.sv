@@ -368,23 +368,25 @@ module almonte_emt
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata;
   logic [31:0] bus_rdata;
+  logic        transfer_abandon;
 
   emt_bridge u_bridge (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .port_up        (port_up),
-    .scan_en        (scan_en),
-    .transfer_req   (transfer_req),
-    .transfer_we    (transfer_we),
-    .transfer_addr  (transfer_addr),
-    .transfer_wdata (transfer_wdata),
-    .transfer_ack   (transfer_ack),
-    .transfer_rdata (transfer_rdata),
-    .bus_write      (bus_write),
-    .bus_read       (bus_read),
-    .bus_addr       (bus_addr),
-    .bus_wdata      (bus_wdata),
-    .bus_rdata      (bus_rdata)
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .port_up          (port_up),
+    .scan_en          (scan_en),
+    .transfer_req     (transfer_req),
+    .transfer_we      (transfer_we),
+    .transfer_addr    (transfer_addr),
+    .transfer_wdata   (transfer_wdata),
+    .transfer_ack     (transfer_ack),
+    .transfer_rdata   (transfer_rdata),
+    .transfer_abandon (transfer_abandon),
+    .bus_write        (bus_write),
+    .bus_read         (bus_read),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .bus_rdata        (bus_rdata)
   );
 
   // REGISTERS AND COMMANDS
@@ -397,6 +399,7 @@ module almonte_emt
     .bus_addr             (bus_addr),
     .bus_wdata            (bus_wdata),
     .bus_rdata            (bus_rdata),
+    .bus_abandon          (transfer_abandon),
     .maint_op             (maint_op),
     .maint_hash           (maint_hash),
     .maint_bank           (maint_bank),

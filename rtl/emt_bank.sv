@@ -105,6 +105,7 @@ module emt_bank
   logic [1:0]                    lookup_way_s6;
   logic                          rebuild_event_s6;
   logic [1:0]                    rebuild_way_s6;
+  logic [1:0]                    rebuild_lost_s6;
   logic [INDEX_W-1:0]            active_bucket;
   logic                          clear_s6;
   logic [15:0]                   log_entry;
@@ -393,6 +394,7 @@ module emt_bank
     .failed_s6        (failed_s6),
     .event_s6         (rebuild_event_s6),
     .event_way_s6     (rebuild_way_s6),
+    .event_lost_s6    (rebuild_lost_s6),
     .active_bucket    (active_bucket)
   );
 
@@ -430,6 +432,7 @@ module emt_bank
     .rebuild_event_s6  (rebuild_event_s6),
     .rebuild_way_s6    (rebuild_way_s6),
     .rebuild_bucket_s6 (active_bucket),
+    .rebuild_lost_s6   (rebuild_lost_s6),
     .clear_s6          (clear_s6),
     .entry             (log_entry)
   );

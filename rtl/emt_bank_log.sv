@@ -12,6 +12,7 @@ module emt_bank_log
   input  logic               rebuild_event_s6,
   input  logic [1:0]         rebuild_way_s6,
   input  logic [INDEX_W-1:0] rebuild_bucket_s6,
+  input  logic [1:0]         rebuild_lost_s6,    // entries of the rebuild beyond the first
   input  logic               clear_s6,           // beat 15 collects the entry
 
   output logic [15:0]        entry
@@ -48,11 +49,23 @@ module emt_bank_log
     end
   end
 
+  // LOST ENTRIES
+  // An entry that arrives while one is held is lost, and so are a rebuild's entries
+  // beyond the first. A beat that collects the count keeps those of its own slot's
+  // arrival, which belong to a later slot than the beat. The count saturates at 15.
+  logic       lost_arrive;
+  logic [2:0] lost_new;
+  logic [4:0] lost_sum;
+
+  assign lost_arrive = arrive & (kind != LOG_NONE) & !clear_s6;
+  assign lost_new    = 3'(lost_arrive) + 3'(rebuild_event_s6 ? rebuild_lost_s6 : 2'd0);
+  assign lost_sum    = 5'(clear_s6 ? 4'd0 : lost) + 5'(lost_new);
+
   always_ff @(posedge clk) begin
-    if (reset | clear_s6)
+    if (reset)
       lost <= '0;
-    else if (arrive & (kind != LOG_NONE) & (lost != 4'hF))
-      lost <= lost + 4'd1;
+    else
+      lost <= lost_sum[4] ? 4'hF : lost_sum[3:0];
   end
 
   assign entry = {lost, kind, bucket, way};

@@ -12,6 +12,7 @@ module emt_bridge (
   input  logic [31:0] transfer_wdata,
   output logic        transfer_ack,
   output logic [31:0] transfer_rdata,
+  output logic        transfer_abandon, // one cycle: rst_reg_n cut a transfer after its access
 
   // register access, one cycle
   output logic        bus_write,
@@ -71,6 +72,20 @@ module emt_bridge (
   always_ff @(posedge clk) begin
     transfer_ack <= req_seen & (transfer_ack | (access & rst_n));
   end
+
+  // ABANDONED ACKNOWLEDGE
+  // The acknowledge of a done access falls with the request, and the request falls
+  // either because the register side took the acknowledge or because its reset
+  // cleared it. When rst_reg_n is seen low while the acknowledge is up, the access
+  // may never be delivered, so one pulse reports it. It can also come for a transfer
+  // that the register side acknowledged just before its reset acted.
+  logic abandoned;
+
+  always_ff @(posedge clk) begin
+    abandoned <= transfer_ack & (abandoned | !port_up);
+  end
+
+  assign transfer_abandon = transfer_ack & !port_up & !abandoned;
 
   // READ DATA HOLD
   // Not reset by rst_n, for the same reason as the request synchronizer.

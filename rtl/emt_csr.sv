@@ -12,6 +12,7 @@ module emt_csr
   input  logic [15:0]         bus_addr,
   input  logic [31:0]         bus_wdata,
   output logic [31:0]         bus_rdata,
+  input  logic                bus_abandon,     // the last access was not delivered
 
   // maintenance operation for the next free slot
   output logic [2:0]          maint_op,
@@ -377,6 +378,8 @@ module emt_csr
   logic [14:0] log_entry;
   logic [3:0]  log_bank_lost;
   logic        log_pop;
+  logic        log_popped;
+  logic        log_pop_lost;
   logic [14:0] log_head;
   logic [4:0]  log_entries;
   logic [15:0] log_lost;
@@ -386,6 +389,18 @@ module emt_csr
   assign log_entry     = {beat_bank, beat_data[9:2], beat_data[1:0], event_kind};
   assign log_bank_lost = event_beat ? beat_data[15:12] : 4'd0;
   assign log_pop       = bus_read & (bus_addr == ADDR_LOG_DATA);
+  assign log_pop_lost  = bus_abandon & log_popped;
+
+  // An entry leaves the log with the read of LOG_DATA that takes it. If that read's
+  // transfer is abandoned, the entry is counted with the lost entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      log_popped <= 1'b0;
+    else if (bus_read | bus_write)
+      log_popped <= log_pop & (log_entries != 5'd0);
+    else if (bus_abandon)
+      log_popped <= 1'b0;
+  end
 
   emt_log u_log (
     .clk        (clk),
@@ -395,6 +410,7 @@ module emt_csr
     .push_entry (log_entry),
     .bank_lost  (log_bank_lost),
     .pop        (log_pop),
+    .pop_lost   (log_pop_lost),
     .head_entry (log_head),
     .entries    (log_entries),
     .lost       (log_lost)

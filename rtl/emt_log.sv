@@ -10,6 +10,7 @@ module emt_log #(
   input  logic [ENTRY_W-1:0] push_entry,
   input  logic [3:0]         bank_lost,    // entries lost in a bank, 0 to 15
   input  logic               pop,
+  input  logic               pop_lost,     // a popped entry was not delivered
 
   output logic [ENTRY_W-1:0] head_entry,
   output logic [4:0]         entries,
@@ -77,7 +78,7 @@ module emt_log #(
   // LOST ENTRIES
   logic [16:0] lost_sum;
 
-  assign lost_sum = {1'b0, lost} + 17'(bank_lost) + 17'(overflow);
+  assign lost_sum = {1'b0, lost} + 17'(bank_lost) + 17'(overflow) + 17'(pop_lost);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -30,6 +30,7 @@ module emt_repair
   input  logic [WAYS-1:0]              failed_s6,
   output logic                         event_s6,
   output logic [1:0]                   event_way_s6,
+  output logic [1:0]                   event_lost_s6,   // further newly failed ways, 0 to 3
   output logic [INDEX_W-1:0]           active_bucket
 );
 
@@ -136,7 +137,8 @@ module emt_repair
   assign row = ROW_W'(row_q);
 
   // UNCORRECTABLE EVENT
-  // A way already written FFFF was logged by an earlier rebuild.
+  // A way already written FFFF was logged by an earlier rebuild. A rebuild that finds
+  // several newly failed ways logs the lowest, and the others count as lost entries.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       newly_failed[w] = (status_s6[w] == ECC_FAILED) & !failed_s6[w];
@@ -152,5 +154,15 @@ module emt_repair
         event_way_s6 = 2'(w);
     end
   end
+
+  logic [2:0] failed_count;
+
+  always_comb begin
+    failed_count = '0;
+    for (int w = 0; w < WAYS; w++)
+      failed_count = failed_count + 3'(newly_failed[w]);
+  end
+
+  assign event_lost_s6 = event_s6 ? 2'(failed_count - 3'd1) : 2'd0;
 
 endmodule
