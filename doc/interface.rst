@@ -480,7 +480,9 @@ Entries are made as follows:
   is logged on every lookup that reads it, until it is rewritten.
 - A rebuild that finds an uncorrectable word whose stored digest is not FFFF logs
   an uncorrectable entry. The rebuild then writes FFFF, so each uncorrectable word
-  is logged once, and again only if its FFFF digest is itself damaged.
+  is logged once, and again only if its FFFF digest is itself damaged. When one
+  rebuild finds several such words, the entry of the lowest way comes first and
+  the others arrive while it is held.
 
 Each bank holds one entry until the top collects it. A bank entry that arrives
 while one is held is lost and counted with the log's lost entries, so the log is
@@ -569,9 +571,16 @@ Register port reset
 two-flop synchronizer, so from the third ``clk_reg`` cycle after it is sampled low,
 ``reg_ack`` and ``reg_rdata`` are 0. A request first presented after ``rst_reg_n``
 falls is ignored. A transfer in flight when it falls, or presented in the cycle in
-which it falls, is either done whole in the main clock domain or not at all, and
-is never acknowledged. A transfer may start in the first cycle after
+which it falls, is either done whole in the main clock domain or not at all. It is
+acknowledged only if the acknowledge reaches the register side before the reset
+acts, in the first 2 cycles. A transfer may start in the first cycle after
 ``rst_reg_n`` rises.
+
+A read of ``LOG_DATA`` that took an entry and is not acknowledged counts the entry
+in ``LOG_STATUS`` [31:16]. The main clock domain counts it when it sees
+``rst_reg_n`` low while its side of the acknowledge is still up, so a read
+acknowledged within 2 ``clk_reg`` cycles of the fall of ``rst_reg_n`` may return
+its entry and count it as well.
 
 - While ``rst_reg_n`` is low, as seen by a two-flop synchronizer in the main clock
   domain, the main clock domain starts no transfer. So at power-up, with both resets
