@@ -177,8 +177,8 @@ Reset sequencing
 - ``rst_reg_n`` must be low for at least 4 ``clk_reg`` cycles with ``clk_reg``
   running. A transfer may start in the first cycle after it rises.
 - The resets may be asserted alone, together and in any order. A register
-  transfer is not acknowledged while the ``clk`` domain is in reset, and it
-  completes after that reset against the reset registers.
+  transfer across a ``clk`` reset is acknowledged as the interface note's Main
+  reset section gives.
 
 At power-up we expect both clocks to run, both resets to be held for their
 minimum lengths, and lookups to start from cycle 300 after ``rst_n`` rises.
@@ -205,10 +205,10 @@ The register port is a four-phase handshake on ``clk_reg``. The master holds
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising ``reg_req`` until
 it sees ``reg_ack``, then lowers ``reg_req``, and may raise it again in the cycle
 after ``reg_ack`` falls. ``reg_rdata`` is valid from the cycle in which
-``reg_ack`` rises and keeps its value until the next acknowledge. A transfer
-takes about 10 ``clk_reg`` cycles and never waits for the table. A table command
-is started by a write to ``CMD`` and its completion is read from
-``CMD_STATUS``.
+``reg_ack`` rises and keeps its value until the next acknowledge. A transfer's
+length is given in the interface note (Register transfers), and it never waits
+for the table. A table command is started by a write to ``CMD`` and its
+completion is read from ``CMD_STATUS``.
 
 The port is constrained with 3.2 ns of input and output delay against
 ``clk_reg``, which leaves 4.8 ns of the 8 ns period inside the block.

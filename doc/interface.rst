@@ -392,8 +392,10 @@ writes, and writes to read-only registers are ignored. Every register is reset b
 The counters are 32 bits and stop at FFFFFFFF. A bank lookup counts once per bank,
 so a lookup that finds parity errors in two banks adds 2 to ``PARITY_ERRORS``.
 ``COUNTER_CLEAR`` clears the registers at 0030 to 0037 and leaves the log alone.
-Events in the few cycles around the write may be counted before or after the
-clear. ``CONFIG`` gives the built number of ways, 4.
+A lookup presented in cycle *n* is counted by cycle *n* + 11, and a register access
+takes effect in the main clock domain between the rise of ``reg_req`` and the rise
+of ``reg_ack``. Lookups whose counting spans the clear may be counted before or
+after it. ``CONFIG`` gives the built number of ways, 4.
 ``CMD`` reads back the fields of the last accepted command. Every register reads 0
 in its unused bits.
 
@@ -403,8 +405,11 @@ Commands
 A write to ``CMD`` starts a command when ``CMD_STATUS.busy`` is 0, sets ``busy``
 and clears ``refused`` and ``collision``. A write to ``CMD`` while ``busy`` is 1 is
 ignored and sets ``collision``. ``busy`` falls when the command is complete, and a
-register transfer never waits for it. An unused opcode completes at once and
-changes nothing.
+register transfer never waits for it. It falls within 32 maintenance slots of the
+``CMD`` write (21 for ``READ``, 3 for the other commands). An unused opcode
+completes at once and changes nothing. A write to ``CMD`` while ``busy`` is 0 is
+accepted even for an unused opcode or a refused ``INSERT``: ``CMD`` reads back its
+fields and ``collision`` is cleared.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +489,9 @@ Entries are made as follows:
   rebuild finds several such words, the entry of the lowest way comes first and
   the others arrive while it is held.
 
-Each bank holds one entry until the top collects it. A bank entry that arrives
+Each bank holds one entry until the top collects it. The top reads the banks in
+turn, one bank in each maintenance slot that no command step uses. A bank entry
+that arrives
 while one is held is lost and counted with the log's lost entries, so the log is
 a sample when errors are frequent. When several banks hold an entry, the order in
 which they enter the log is free.
@@ -495,10 +502,12 @@ Repairs
 A lookup requests a repair of its bucket when it finds a digest parity error, or
 an uncorrectable word in a way whose digest is not FFFF. Each bank holds one
 repair, from its request until its row is written. A request while one is held is
-dropped and counted in
-``DROPPED_REPAIRS``, since the next lookup of that row finds the error again. A
-repair is a rebuild of the row, and it is done in maintenance slots after any
-pending register command.
+dropped and counted in ``DROPPED_REPAIRS``, since the next lookup of that row finds
+the error again. A lookup's request is taken 4 cycles after its slot, so a lookup
+that read the row in the 3 slots before the held repair wrote it is queued as a
+new repair. A repair is a rebuild of the row, and it is done in maintenance slots
+after any pending register command. A repair's row is written within 18
+maintenance slots after its lookup.
 
 Register transfers
 ------------------
@@ -514,7 +523,9 @@ The register port uses a four-phase handshake on ``clk_reg``:
    next cycle.
 
 ``reg_rdata`` keeps its value until the next acknowledge, and is 0 after a write.
-A transfer takes about 10 ``clk_reg`` cycles and never waits for the table.
+``reg_ack`` rises at most 6 ``clk_reg`` cycles after ``reg_req`` while the main clock
+domain is out of reset, and a whole transfer takes about 10. A transfer never
+waits for the table.
 
 Ordering
 --------
@@ -549,25 +560,29 @@ the SRAMs held before.
   synchronizer as cycle 0. An edge of ``rst_n`` within the setup and hold window of
   ``clk`` may move cycle 0 by one.
   Requests presented while ``rst_n`` is low are discarded whole, with no result.
-  Requests in cycles 0 to 299 may be discarded in the same way, and a result that
-  is presented for one of them is correct. Every request from cycle 300 on gets its
-  result.
+  Requests in cycles 0 to 299 are discarded in the same way. Every request from
+  cycle 300 on gets its result.
 - A table command written in cycles 0 to 299 waits, with ``busy`` set, until the
   banks have finished the clearing sweep.
 - Counting the first cycle in which ``rst_n`` is sampled low as cycle 0, a request
   presented in cycles -12 to -1 may get no result. A result that is presented is
   correct for the table before the reset.
+- ``lkp_rsp_valid`` and the result outputs are 0 from the third ``clk`` cycle after
+  ``rst_n`` is sampled low. Before that, at power-up, they are undefined.
 - ``RATE_VIOLATIONS`` counts accepted requests only, and its run of requests starts
   again after a main reset.
 - A register transfer is not acknowledged while the main clock domain is in reset.
   It completes after the reset, against the reset registers. A read whose
   acknowledge has been given keeps its data, since ``rst_n`` never changes read
-  data that the register side may be capturing.
+  data that the register side may be capturing. A transfer that the main clock
+  domain finished before ``rst_n`` fell may still be acknowledged in the first 5
+  ``clk_reg`` cycles of the reset.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` must be held low for at least 4 ``clk_reg`` cycles. It passes through a
+``rst_reg_n`` must be held low for at least 4 ``clk_reg`` cycles, and the master
+must hold ``reg_req`` low while ``rst_reg_n`` is low. It passes through a
 two-flop synchronizer, so from the third ``clk_reg`` cycle after it is sampled low,
 ``reg_ack`` and ``reg_rdata`` are 0. A request first presented after ``rst_reg_n``
 falls is ignored. A transfer in flight when it falls, or presented in the cycle in
@@ -650,7 +665,7 @@ cycles after its command is registered there.
    * - ``rsp_data``
      - out
      - 16
-     - Action, or beat data
+     - Action, 0 on a miss, or beat data
    * - ``st_parity``
      - out
      - 1
@@ -716,7 +731,9 @@ cycles after its command is registered there.
 
 The bucket of a maintenance operation is ``cmd_index``. A bank that is not the
 target treats the cycle as a free slot. The bank uses free slots, and the slots of
-its own beats, for its rebuilds.
+its own beats, for its rebuilds. A waiting rebuild reads its row in the first free
+slot in which no other rebuild is under way, a command rebuild first, and writes
+it in the first free slot at least 5 cycles after the read.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +769,8 @@ The free slots of a bank are ``IDLE``, op 7, any op other than ``LOOKUP`` with
 rebuild.
 
 The bank registers its ``rst_n`` at its pin. When that register releases, the bank
-clears one row a cycle for 256 cycles, and commands in those cycles are ignored. A
-command is accepted from the 258th cycle after the bank's ``rst_n`` is first seen
-high.
+clears one row a cycle for 256 cycles. Counting the edge at which the pin register
+first takes ``rst_n`` high as edge 0, commands registered at edges 1 to 256 are
+ignored, and every command from edge 257 is accepted. From the edge after the pin
+register takes ``rst_n`` low the bank returns all zeros, and the results of
+commands still in its pipeline are lost.

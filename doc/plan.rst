@@ -286,7 +286,8 @@ correct.
 A ``clk`` reset never changes read data that the register side may be capturing.
 The bridge's ``clk`` side keeps its request synchronizer and read-data register
 out of ``rst_n``, and it clears its acknowledge only once the synchronized request
-is low. No transfer is acknowledged while the ``clk`` domain is in reset.
+is low. The interface note (Main reset) gives when a transfer across a ``clk``
+reset is acknowledged.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
