@@ -75,7 +75,9 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reset_read",
-      "+test=reset_write"
+      "+test=reset_write",
+      "+test=reset_log_read",
+      "+test=rebuild_log"
     ],
     "timescale": "1ns/1ps"
   },

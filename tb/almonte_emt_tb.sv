@@ -42,6 +42,7 @@ module almonte_emt_tb;
   localparam int C_RATE = 7;
   localparam int RESET_CYCLES = 16;          // rst_n minimum, clk cycles
   localparam int REG_RESET_CYCLES = 4;       // rst_reg_n minimum, clk_reg cycles
+  localparam real REG_PERIOD_NS = 8.0;
   localparam int LATENCY = 10;
   localparam int FIRST_CYCLE_AFTER_RESET = 300;   // every request from here on gets its result
   localparam int SWEEP_CYCLES = 256;
@@ -241,6 +242,8 @@ module almonte_emt_tb;
   logic reg_req_before;
   logic [31:0] reg_rdata_before;
   bit reg_reset_recent;
+  realtime reg_ack_rise_ns;
+  realtime reg_reset_fall_ns;
 
   // REGISTER PORT RESET
   int reg_reset_request;
@@ -2676,6 +2679,221 @@ module almonte_emt_tb;
       check_counters("after resets during transfers");
     endtask
 
+    // LOG_DATA READ CUT BY RST_REG_N
+    // rst_reg_n falls delay clk_reg cycles after reg_req of a LOG_DATA read rises. The master drops
+    // reg_req as it sees rst_reg_n low and takes an acknowledge that comes in the reset's first 2
+    // cycles. With delay 0, rst_reg_n falls 2 ns after the request, before the rising edge of
+    // clk_reg, and reg_req falls with it, so the request is presented in the cycle of the fall.
+    static task automatic cut_log_read(input int delay, input int length, output bit acked,
+                                       output logic [31:0] read_data);
+      int edge_index;
+      bit fallen;
+      acked = 1'b0;
+      read_data = '0;
+      wait (!reg_port_taken);
+      reg_port_taken = 1'b1;
+      reg_edge();
+      reg_we = 1'b0;
+      reg_addr = LOG_DATA;
+      reg_wdata = 32'($urandom);
+      reg_write_in_flight = 1'b0;
+      reg_req = 1'b1;
+      fallen = 1'b0;
+      if (delay == 0) begin
+        #2.0;
+        rst_reg_n = 1'b0;
+        reg_req = 1'b0;
+        reg_reset_request = length;
+        fallen = 1'b1;
+      end
+
+      edge_index = 0;
+      while (!(fallen && rst_reg_n) && edge_index < delay + length + TRANSFER_TIMEOUT) begin
+        if (edge_index == delay - 1)
+          reg_reset_request = length;
+        reg_edge();
+        edge_index++;
+        if (!rst_reg_n)
+          fallen = 1'b1;
+        if (reg_ack && !acked) begin
+          acked = 1'b1;
+          read_data = reg_rdata;
+        end
+        if (acked || !rst_reg_n)
+          reg_req = 1'b0;
+      end
+      if (!(fallen && rst_reg_n))
+        report_error($sformatf("bench: rst_reg_n did not fall and rise around the LOG_DATA read of delay %0d", delay));
+      reg_port_taken = 1'b0;
+    endtask
+
+    static task automatic test_reset_log_read();
+      logic [103:0] key;
+      placed_t entry;
+      logic [31:0] entry_value;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [15:0] lost_count;
+      result_t result;
+      bit lost;
+      bit acked;
+      bit returned;
+      real ack_distance;
+      int held;
+      int added;
+      int length;
+      int last_delay;
+      int transfer_cycles;
+      longint start;
+
+      // one word with a lasting single-bit error
+      key = random_key();
+      insert_entry($urandom_range(BANKS - 1), $urandom_range(WAYS - 1), key, random_action());
+      entry = placed[placed.size() - 1];
+      plant_single(entry.bank, entry.bucket, entry.way, $urandom_range(127));
+      entry_value = {1'b1, 16'h0, log_value(entry.bank, 8'(entry.bucket), entry.way, KIND_CORRECTED)};
+
+      start = reg_cycle;
+      expect_reg(ID, ID_VALUE, "calibration read");
+      transfer_cycles = int'(reg_cycle - start);
+      last_delay = (transfer_cycles + 2 > 9) ? transfer_cycles + 2 : 9;
+      reg_read(LOG_STATUS, status);
+      if (status[15:0] != 16'h0)
+        report_error($sformatf("LOG_STATUS %h before the first lookup, expected no entry", status));
+      lost_count = status[31:16];
+
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = 0; delay <= last_delay; delay++) begin
+          length = REG_RESET_CYCLES + 3 * pass;
+
+          // exactly one corrected entry
+          lookup(key, result, lost);
+          if (lost || !result.hit)
+            report_error($sformatf("lookup of the corrected word %h: lost %b hit %b", key, lost, result.hit));
+          wait_cycles(SETTLE_CYCLES);
+          reg_read(LOG_STATUS, status);
+          if (status != {lost_count, 16'h0001})
+            report_error($sformatf("LOG_STATUS %h after one corrected lookup, expected %h", status,
+                                   {lost_count, 16'h0001}));
+          lost_count = status[31:16];
+
+          cut_log_read(delay, length, acked, value);
+          ack_distance = (reg_ack_rise_ns - reg_reset_fall_ns) / REG_PERIOD_NS;
+          reg_read(LOG_STATUS, status);
+          held = int'(status[4:0]);
+          added = int'(status[31:16]) - int'(lost_count);
+          returned = acked && value == entry_value;
+          if (acked)
+            $display("reset_log_read: d %0d length %0d acked 1 (%0.1f cycles from the fall) entries %0d lost %0d",
+                     delay, length, ack_distance, held, added);
+          else
+            $display("reset_log_read: d %0d length %0d acked 0 entries %0d lost %0d", delay, length, held, added);
+
+          // an entry leaves only with its read, or is counted
+          if (acked && value != entry_value)
+            report_error($sformatf("LOG_DATA read cut at d %0d returned %h, expected %h", delay, value, entry_value));
+          if (status[15:5] != '0 || held > 1 || added < 0 || added > 1)
+            report_error($sformatf("LOG_STATUS %h after the LOG_DATA read cut at d %0d, lost count before %h", status,
+                                   delay, lost_count));
+          else if (!returned && held == 0 && added == 0)
+            report_error($sformatf("LOG_DATA read cut at d %0d: entry gone with no acknowledge and not counted",
+                                   delay));
+          else if (held == 1 && added == 1)
+            report_error($sformatf("LOG_DATA read cut at d %0d: entry left in the log and counted as lost", delay));
+          else if (returned && held == 1)
+            report_error($sformatf("LOG_DATA read cut at d %0d: entry returned and still in the log", delay));
+          else if (returned && added == 1 && (ack_distance > 2.0 || ack_distance < -2.0))
+            report_error($sformatf("LOG_DATA read cut at d %0d: entry returned %0.1f cycles from the fall %s",
+                                   delay, ack_distance, "of rst_reg_n and counted as lost"));
+          if (held == 1)
+            expect_reg(LOG_DATA, entry_value, $sformatf("entry kept through the read cut at d %0d", delay));
+          lost_count = status[31:16];
+        end
+      expect_reg(LOG_DATA, 32'h0, "log after the cut reads");
+    endtask
+
+    // REBUILD OF SEVERAL UNCORRECTABLE WAYS
+    // Clean entries in the damaged ways and at random in the others, then two bits inverted in each
+    // damaged way by KEY_RAW, so that every damaged way still has a valid digest at the REBUILD.
+    static task automatic rebuild_trial(input int bank, input int bucket, input logic [3:0] damaged_ways);
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [15:0] lost_count;
+      logic [3:0] unread;
+      int lowest;
+      int count;
+      int held;
+      int added;
+      string what;
+
+      what = $sformatf("REBUILD of bank %0d bucket %h with ways %b uncorrectable", bank, 8'(bucket), damaged_ways);
+      for (int way = 0; way < WAYS; way++)
+        if (damaged_ways[way] || $urandom_range(1) == 1)
+          insert_entry(bank, way, key_in_bucket(bank, bucket), random_action());
+      for (int way = 0; way < WAYS; way++)
+        if (damaged_ways[way])
+          key_raw(bank, bucket, way, double_error(model.words[bank][bucket][way]));
+      lowest = -1;
+      count = 0;
+      for (int way = WAYS - 1; way >= 0; way--)
+        if (damaged_ways[way]) begin
+          lowest = way;
+          count++;
+        end
+
+      reg_read(LOG_STATUS, status);
+      if (status[15:0] != 16'h0)
+        report_error($sformatf("%s: LOG_STATUS %h before the REBUILD, expected no entry", what, status));
+      lost_count = status[31:16];
+      command(OP_REBUILD, bank, bucket, 0, "REBUILD");
+      wait_cycles(SETTLE_CYCLES);
+      reg_read(LOG_STATUS, status);
+      held = int'(status[4:0]);
+      added = int'(status[31:16]) - int'(lost_count);
+      $display("rebuild_log: bank %0d bucket %h damaged ways %b: entries %0d lost %0d", bank, 8'(bucket), damaged_ways,
+               held, added);
+
+      // the lowest way first, the others read or counted
+      if (status[15:5] != '0 || held + added != count || held == 0)
+        report_error($sformatf("%s: %0d entries and %0d lost, expected %0d in all with at least one entry", what, held,
+                               added, count));
+      unread = damaged_ways;
+      for (int i = 0; i < held; i++) begin
+        reg_read(LOG_DATA, value);
+        if (i == 0 && value != {1'b1, 16'h0, log_value(bank, 8'(bucket), lowest, KIND_UNCORRECTABLE)})
+          report_error($sformatf("%s: first entry %h, expected way %0d", what, value, lowest));
+        else if (!value[31] || value[30:4] != {16'h0, 3'(bank), 8'(bucket)} || value[1:0] != KIND_UNCORRECTABLE
+                 || !unread[value[3:2]])
+          report_error($sformatf("%s: entry %h", what, value));
+        else
+          unread[value[3:2]] = 1'b0;
+      end
+      expect_reg(LOG_DATA, 32'h0, "log after the entries of a REBUILD");
+      check_way(bank, bucket, lowest, 1'b1, "uncorrectable way after REBUILD");
+
+      // the digests are FFFF now
+      lost_count = status[31:16];
+      command(OP_REBUILD, bank, bucket, 0, "second REBUILD");
+      wait_cycles(SETTLE_CYCLES);
+      expect_reg(LOG_STATUS, {lost_count, 16'h0}, {what, ", second REBUILD"});
+    endtask
+
+    static task automatic test_rebuild_log();
+      logic [3:0] damaged_sets [9];
+      int bank;
+      int bucket;
+      bit used [BANKS][BUCKETS];
+      damaged_sets = '{4'b1010, 4'b0101, 4'b0011, 4'b1100, 4'b0100, 4'b1110, 4'b0111, 4'b1011, 4'b1111};
+      for (int i = 0; i < 9; i++) begin
+        bank = (i + $urandom_range(BANKS - 1)) % BANKS;
+        do
+          bucket = $urandom_range(BUCKETS - 1);
+        while (used[bank][bucket]);
+        used[bank][bucket] = 1'b1;
+        rebuild_trial(bank, bucket, damaged_sets[i]);
+      end
+    endtask
+
   endclass
 
   // CLOCK COUNTERS
@@ -2911,6 +3129,12 @@ module almonte_emt_tb;
     reg_reset_recent = !rst_reg_n;
   end
 
+  always @(posedge reg_ack)
+    reg_ack_rise_ns = $realtime;
+
+  always @(negedge rst_reg_n)
+    reg_reset_fall_ns = $realtime;
+
   always @(negedge clk_reg) begin
     if (reg_reset_left > 0) begin
       // the first two edges of a reset go to its synchronizer
@@ -3033,7 +3257,7 @@ module almonte_emt_tb;
         #(clk_reg_phase_ns);
         forever begin
           clk_reg = ~clk_reg;
-          #4.0;
+          #(REG_PERIOD_NS / 2.0);
         end
       end
       begin
@@ -3064,6 +3288,8 @@ module almonte_emt_tb;
       "reset_both": steps::test_reset_both();
       "reset_read": steps::test_reset_transfer(1'b0);
       "reset_write": steps::test_reset_transfer(1'b1);
+      "reset_log_read": steps::test_reset_log_read();
+      "rebuild_log": steps::test_rebuild_log();
       default: steps::report_error($sformatf("unknown test %s", test_name));
     endcase
     steps::traffic_stop();

@@ -817,12 +817,55 @@ module emt_bank_tb;
     idle(GUARD_CYCLES + 1);
   endtask
 
+  // Two to four ways made uncorrectable behind valid digests, then a command rebuild. Beat 15
+  // gives the lowest way with the further ways as lost entries. With early_beat, a beat 15 takes
+  // the first free slot after the REBUILD, where the rebuild reads its row and makes its event,
+  // so that beat must leave the entry and its lost count for the next one.
+  task automatic rebuild_event_round(bit early_beat);
+    logic [7:0] bucket;
+    logic [63:0] row;
+    logic [127:0] word;
+    logic [3:0] damaged_ways;
+
+    settle_rebuild();
+    idle(GUARD_CYCLES + 1);
+    new_pools();
+    bucket = focus_bucket[6];
+    fill_bucket(6);
+    row = '0;
+    for (int way = 0; way < WAYS; way++)
+      row[16*way +: 16] = emt_code::digest(emt_code::fingerprint(pool_key[6][way]));
+    write_row(bucket, row);
+
+    do
+      damaged_ways = 4'($urandom);
+    while ($countones(damaged_ways) < 2);
+    for (int way = 0; way < WAYS; way++)
+      if (damaged_ways[way]) begin
+        word = table_model.words[0][bucket][way];
+        word ^= 128'(1) << $urandom_range(59);
+        word ^= 128'(1) << (60 + $urandom_range(59));
+        write_word(bucket, way, word);
+      end
+    idle(GUARD_CYCLES + 1);
+    beat(BEAT_EVENT);
+
+    drive(OP_REBUILD, 1'b1, bucket, 14'($urandom), random_key(), 16'($urandom));
+    if (early_beat)
+      beat(BEAT_EVENT);
+    settle_rebuild();
+    idle(GUARD_CYCLES + 1);
+    beat(BEAT_EVENT);
+  endtask
+
   task automatic test_repair();
     reset_bank(RESET_CYCLES, 1'b0);
     for (int round = 0; round < 6; round++) begin
       repair_round(round == 2);
       random_traffic(300);
     end
+    for (int round = 0; round < 4; round++)
+      rebuild_event_round(round % 2 == 1);
   endtask
 
   // CLOCK, COUNTER AND WATCHDOG
