@@ -74,10 +74,8 @@
       "+test=reset_main",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=reset_read",
-      "+test=reset_write",
-      "+test=reset_log_read",
-      "+test=rebuild_log"
+      "+test=reset_read,reset_log_read",
+      "+test=reset_write,rebuild_log"
     ],
     "timescale": "1ns/1ps"
   },

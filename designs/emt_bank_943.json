@@ -62,10 +62,8 @@
       "+test=reset_main +period_ns=0.943",
       "+test=reset_reg +period_ns=0.943",
       "+test=reset_both +period_ns=0.943",
-      "+test=reset_read +period_ns=0.943",
-      "+test=reset_write +period_ns=0.943",
-      "+test=reset_log_read +period_ns=0.943",
-      "+test=rebuild_log +period_ns=0.943"
+      "+test=reset_read,reset_log_read +period_ns=0.943",
+      "+test=reset_write,rebuild_log +period_ns=0.943"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

@@ -105,6 +105,7 @@ module almonte_emt_tb;
 
   // RUN STATE
   string test_name;
+  string test_names[$];
   int seed;
   real clk_period_ns;
   real clk_reg_phase_ns;
@@ -3248,6 +3249,19 @@ module almonte_emt_tb;
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period_ns);
     steps::check_reference();
 
+    // TEST LIST
+    // Tests separated by commas run in turn after one power-up, which keeps the sign-off
+    // command's bench within its number of runs.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+
     fork
       forever begin
         #(clk_period_ns / 2.0);
@@ -3263,8 +3277,10 @@ module almonte_emt_tb;
       begin
         // watchdog, in clk cycles
         longint limit;
-        limit = (test_name == "workload" || test_name == "random" || test_name == "rate") ? 120000
-                : (test_name == "ecc") ? 600000 : 300000;
+        limit = 0;
+        foreach (test_names[i])
+          limit += (test_names[i] == "workload" || test_names[i] == "random" || test_names[i] == "rate") ? 120000
+                   : (test_names[i] == "ecc") ? 600000 : 300000;
         wait (cycle > limit);
         steps::report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
         steps::finish_run();
@@ -3276,22 +3292,23 @@ module almonte_emt_tb;
     join_none
 
     steps::power_up();
-    case (test_name)
-      "workload": steps::test_workload();
-      "random": steps::test_random();
-      "errors": steps::test_errors();
-      "ecc": steps::test_ecc();
-      "regs": steps::test_regs();
-      "rate": steps::test_rate();
-      "reset_main": steps::test_reset_main();
-      "reset_reg": steps::test_reset_reg();
-      "reset_both": steps::test_reset_both();
-      "reset_read": steps::test_reset_transfer(1'b0);
-      "reset_write": steps::test_reset_transfer(1'b1);
-      "reset_log_read": steps::test_reset_log_read();
-      "rebuild_log": steps::test_rebuild_log();
-      default: steps::report_error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i])
+      case (test_names[i])
+        "workload": steps::test_workload();
+        "random": steps::test_random();
+        "errors": steps::test_errors();
+        "ecc": steps::test_ecc();
+        "regs": steps::test_regs();
+        "rate": steps::test_rate();
+        "reset_main": steps::test_reset_main();
+        "reset_reg": steps::test_reset_reg();
+        "reset_both": steps::test_reset_both();
+        "reset_read": steps::test_reset_transfer(1'b0);
+        "reset_write": steps::test_reset_transfer(1'b1);
+        "reset_log_read": steps::test_reset_log_read();
+        "rebuild_log": steps::test_rebuild_log();
+        default: steps::report_error($sformatf("unknown test %s", test_names[i]));
+      endcase
     steps::traffic_stop();
     steps::wait_cycles(LATENCY + 8);
     steps::finish_run();
