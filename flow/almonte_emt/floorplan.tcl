@@ -139,8 +139,22 @@ foreach inst [$block getInsts] {
 # MERGE COLUMNS
 # Column c of the result merge takes banks 2c and 2c+1 and the chain from the
 # east. Its cells are set in the spine at the mean place of those two banks'
-# result pins, and held there through global placement.
+# result pins, and held there through global placement. They take the
+# orientation of the row that they sit on, since a cell that does not match
+# its row has its VDD pin on a VSS rail, and the grid's connectivity check
+# then fails.
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+set middle_y [expr {round([snap_down $spine_middle $row_height] * $dbu)}]
+set middle_orient ""
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $middle_y} {
+    set middle_orient [$row getOrient]
+    break
+  }
+}
+if {$middle_orient eq ""} {
+  error "no row at the spine's middle, y [expr {$middle_y / double($dbu)}] um"
+}
 for {set column 0} {$column < 4} {incr column} {
   set prefix [format {u_merge.g_column\[%d\].u_column/} $column]
   set pin_x {}
@@ -154,10 +168,11 @@ for {set column 0} {$column < 4} {incr column} {
     }
   }
   set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-  set location [list [expr {round([snap_down $x $site_width] * $dbu)}] [expr {round([snap_down $spine_middle $row_height] * $dbu)}]]
+  set location [list [expr {round([snap_down $x $site_width] * $dbu)}] $middle_y]
   set members 0
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] == 0} {
+      $inst setOrient $middle_orient
       $inst setLocation {*}$location
       $inst setPlacementStatus FIRM
       incr members
