@@ -14,6 +14,16 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
+**The RTL on main is not yet signed off.** Commit efb1102 changed the error
+log: a read of `LOG_DATA` whose transfer `rst_reg_n` cuts after the read took
+its entry now counts the entry as lost, and a rebuild that finds several newly
+uncorrectable ways counts the ways after the first as lost (interface note,
+Error log and Register port reset). The testbench's `reset_log_read` and
+`rebuild_log` tests fail on the earlier RTL and pass on it. Both levels are
+being laid out again from that RTL in run logfix_1 (bank signed off at both
+periods so far); until that run lands, every figure below is release 1.1's,
+for the RTL of eec277b.
+
 **Release 1.1 is signed off at both revisions** (git tag `release-1.1` on
 commit eec277b, run release_2, record `runs/release_2.rst`). One
 uninterrupted `make -k -j3 signoff handoff SIGNOFF_ARGS=--release
@@ -61,9 +71,10 @@ DR-17 to DR-21):
   `signoff/pending` is a sign-off input. Both levels' final DEF and netlists
   came out byte-identical to release 1.0's (flow_refactor_1).
 
-The RTL is frozen at commit 1082aab, the last RTL change (the bridge waits for
-`rst_reg_n`, found by the four-state run, DR-16). Any later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit efb1102, the last RTL change (the error log's lost
+count, with the failing tests `reset_log_read` and `rebuild_log`). Any later
+RTL change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and measured results
 
@@ -267,8 +278,9 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit acfeabc
-(the release record; later commits change the README only) with an empty
-HOME and no other environment in 581 s, beside other runs, and earlier on
+Vt checks of the placed bank. It passed on a clean clone of commit 26f11c8
+(the RTL, testbench and floorplan changes of logfix_1) with an empty HOME and
+no other environment in 766 s, beside a layout run, on acfeabc (the release
+record) in 581 s, and earlier on
 clean clones of 536e542 (468 s), 2f74753 (465 s), 289bd53 (511 s) and
 529e884 (497 s).
