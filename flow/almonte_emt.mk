@@ -177,8 +177,21 @@ $(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_B
 	@$(call top_run,env CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/closure.tcl,5_3_closure)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_3_closure.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(call top_pick,FLOW_THREADS))
-	@$(call top_run,env $(top_level) FINISH_FROM=5_3_closure $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
+# CLOCK CELL VT SWAPS
+# The port registers' clock arrivals must lie within 5% of the period of their
+# mean, 49 ps at 980 ps. Scan chain 32 ends on a log entry register behind its
+# entry's clock gate (u_csr.u_log.g_entry[12]), which drives scan_out[32] and
+# sat 55.4 ps after the mean at SS. The gate and the two buffers of that
+# branch take the SLVT master, 17.4 ps earlier at SS in the flow's own timing,
+# with the same pins, so that no wire changes.
+TOP_CLOCK_VT_SWAPS ?= u_csr.u_log.g_entry\[12\].u_entry_gate.u_icg:SL \
+  clkbuf_0_u_csr.u_log.g_entry\[12\].entry_clk:SL clkbuf_1_0__f_u_csr.u_log.g_entry\[12\].entry_clk:SL
+
+$(TOP_BUILD)/5_4_clock_vt.odb: $(call signed,$(TOP_BUILD)/5_4_clock_vt.odb,$(TOP_BUILD)/5_3_closure.odb $(TOP_FLOW)/clock_vt.tcl,CLOCK_VT_SWAPS=$(TOP_CLOCK_VT_SWAPS))
+	@$(call top_run,env CLOCK_VT_SWAPS='$(TOP_CLOCK_VT_SWAPS)' $(OPENROAD) -no_init -exit $(TOP_FLOW)/clock_vt.tcl,5_4_clock_vt)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_4_clock_vt.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(call top_pick,FLOW_THREADS))
+	@$(call top_run,env $(top_level) FINISH_FROM=5_4_clock_vt $(OPENROAD) -no_init -exit flow/common/finish.tcl,6_finish)
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from
