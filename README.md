@@ -14,15 +14,25 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**The RTL on main is not yet signed off.** Commit efb1102 changed the error
-log: a read of `LOG_DATA` whose transfer `rst_reg_n` cuts after the read took
-its entry now counts the entry as lost, and a rebuild that finds several newly
+**The base revision of main's RTL is signed off at both levels; its ECO
+revision at 943 ps is not yet.** Commit efb1102 changed the error log: a read
+of `LOG_DATA` whose transfer `rst_reg_n` cuts after the read took its entry
+now counts the entry as lost, and a rebuild that finds several newly
 uncorrectable ways counts the ways after the first as lost (interface note,
 Error log and Register port reset). The testbench's `reset_log_read` and
-`rebuild_log` tests fail on the earlier RTL and pass on it. Both levels are
-being laid out again from that RTL in run logfix_1 (bank signed off at both
-periods so far); until that run lands, every figure below is release 1.1's,
-for the RTL of eec277b.
+`rebuild_log` tests fail on the earlier RTL and pass on it. Run logfix_1
+(`runs/logfix_1.rst`, files of fb5cac0) laid both levels out again from that
+RTL: SIGNOFF PASS at `emt_bank` (28 checks, setup +56.0 ps, hold +2.8 ps),
+`almonte_emt` (29 checks, setup +33.2 ps, hold +11.7 ps, port skew 45.5 ps)
+and `emt_bank_943` (29 checks, setup +39.4 ps, hold +4.6 ps), not under the
+release bars. The top's ECO round at 943 ps, its sign-off, the own checks and
+the hand-off views of that run are still to come. Two flow changes were
+needed: the merge columns' cells take their row's orientation (the taller
+bank put the spine's middle on another row), and a stage before the top's
+finish gives the clock gate and two buffers of the log entry that ends scan
+chain 32 the SLVT master (port skew 55.4 ps against 49 without it). Until the
+rest lands, the table below still gives release 1.1's figures, for the RTL of
+eec277b.
 
 **Release 1.1 is signed off at both revisions** (git tag `release-1.1` on
 commit eec277b, run release_2, record `runs/release_2.rst`). One
