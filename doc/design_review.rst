@@ -267,10 +267,12 @@ Own checks).
    * - DR-22
      - The ECO rounds route with the clock nets' double-spacing rule lifted,
        and the router's check after the round holds the new wires to the
-       layers' own spacing only. Two of the bank's re-routed nets and one of
-       the top's run beside a clock wire at one track pitch, half the rule's
-       spacing, at four places (longest run 0.636 um, beside
-       ``clknet_0_stage5_clk`` on M4).
+       layers' own spacing only. In the rounds of release 1.1 two of the
+       bank's re-routed nets and one of the top's ran beside a clock wire at
+       one track pitch, half the rule's spacing, at four places (longest run
+       0.636 um, beside ``clknet_0_stage5_clk`` on M4); in those of logfix_1
+       one bank net does so at three places (longest run 0.325 um), and the
+       top has none.
      - low
      - Open. The coupling is in the extracted parasitics that sign-off times,
        and every spacing is legal, but the rule's margin is lost there. Two
@@ -278,7 +280,8 @@ Own checks).
        clock nets, and a second route of the two named nets under the rule
        cleared the spacing but moved an untouched net.
      - ``make eco-ndr-spacing`` (own-checks-eco, a measurement without a
-       limit), its bad cases in ``make check-cases``. Run ndr_spacing_1
+       limit), its bad cases in ``make check-cases``. Runs ndr_spacing_1 and
+       logfix_1
 
 Three points of the plan were corrected without a finding:
 

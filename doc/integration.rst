@@ -26,13 +26,13 @@ structure, so one floorplan slot serves both. The ECO revision also keeps the
 base's metal. Each round routes only the nets of the cells that it added,
 resized or whose pins it swapped, and the detailed router may move a kept net
 only where its wire crosses a new cell's pins. Every clock net keeps the
-base's wires exactly. In runs bank_eco_2 and top_eco_4 the bank kept 12,284
-of its 12,337 nets and the top 16,116 of its 16,143, and no clock net changed
-(``make eco-wires``). The new wires are routed with the clock nets'
-double-spacing rule lifted, and at four places a re-routed net runs beside a
-clock wire at one track pitch, three in each bank and one at the top (run
-ndr_spacing_1, ``make eco-ndr-spacing``). The sign-off state of each revision is given in the
-README. The ports, registers, encodings and
+base's wires exactly. In run logfix_1 the bank kept 12,129 of its 12,169
+nets and the top 16,604 of its 16,614, and no clock net changed (``make
+eco-wires``). The new wires are routed with the clock nets' double-spacing
+rule lifted, and in each bank one re-routed net runs beside a clock wire at
+the layer's own spacing, half the rule's, at three places; the top has none
+(logfix_1, ``make eco-ndr-spacing``). The sign-off state of each revision is
+given in the README. The ports, registers, encodings and
 timing at the ports are specified in the Almonte-EMT interface note. This note
 gives what the chip team needs to place and connect the block.
 
@@ -116,10 +116,13 @@ trees, so the chip balances its clock to the block's ports against the
 insertion delays below. Each port budget counts from the mean arrival at the
 top's registers of that clock (the reference in the table), which is the figure
 to balance to. The trees are the same in both modes, because scan shift only
-opens the clock gates, so the ``shift`` figures equal the ``func`` ones. The ECO
-revision changed data-path cells only (hold buffers and Vt swaps), and its
-trees are those of the base: flat timing at 943 ps read ``clk`` at 466.9 to
-623.2 ps at SS and 279.1 to 398.3 ps at FF (top_eco_3).
+opens the clock gates, so the ``shift`` figures equal the ``func`` ones. The
+base's trees include three SLVT clock cells, the gate and two buffers of the
+log entry register that ends scan chain 32 (``TOP_CLOCK_VT_SWAPS`` in the top's
+flow). The ECO revision keeps every clock wire and gives two leaf buffers,
+``clkbuf_1_0__f_u_slot.request_clk`` and ``clkbuf_1_1__f_u_slot.request_clk``,
+the RVT master: flat timing at 943 ps read ``clk`` at 432.4 to 604.7 ps at SS
+and 255.2 to 387.0 ps at FF (logfix_1), the same extremes as the base.
 
 .. list-table::
    :header-rows: 1
@@ -132,36 +135,36 @@ trees are those of the base: flat timing at 943 ps read ``clk`` at 466.9 to
      - Skew, every sink
    * - ``clk``
      - SS
-     - 516.9 ps
-     - 466.4 to 623.7 ps (18,560 sinks, 16,904 in the banks)
-     - 157.3 ps
+     - 487.4 ps
+     - 432.4 to 604.7 ps (18,562 sinks, 16,904 in the banks)
+     - 172.2 ps
    * - ``clk``
      - FF
-     - 307.5 ps
-     - 278.7 to 398.7 ps
-     - 120.0 ps
+     - 293.5 ps
+     - 255.2 to 387.0 ps
+     - 131.8 ps
    * - ``clk_reg``
      - SS
-     - 132.7 ps
-     - 128.9 to 136.0 ps (88 sinks, top only)
-     - 7.1 ps
+     - 133.2 ps
+     - 129.7 to 136.2 ps (88 sinks, top only)
+     - 6.5 ps
    * - ``clk_reg``
      - FF
-     - 77.7 ps
-     - 77.0 to 78.6 ps
-     - 1.6 ps
+     - 77.9 ps
+     - 77.4 to 78.6 ps
+     - 1.2 ps
 
 The figures come from flat timing of the base revision (``make flat-timing``,
 every sink of the top and of the eight banks with their own parasitics) in run
-release_1, and equal those of top_signoff_4. The bank's sinks sit later than
+logfix_1. The bank's sinks sit later than
 the top's because the bank's tree starts at its clock pin, and the skew between
 the levels is timed in flat timing and in the sign-off command's port budgets.
 The sign-off command reads the skew of ``clk`` among the top's own sinks as
-92.7 ps, and the spread of arrival over the registers on port paths as 47.3 ps,
+112.0 ps, and the spread of arrival over the registers on port paths as 45.5 ps,
 within its bar of 5% of the period (``clock_skew_ns`` and ``port_skew_ns`` of
-release_1 and release_2). At 943 ps the bar is 47.15 ps, and the ECO
-revision reads 43.4 ps with the RVT leaf buffers of the lookup tag
-registers' gated branch (release_2).
+logfix_1). At 943 ps the bar is 47.15 ps, and the ECO revision reads 39.4 ps
+with the RVT leaf buffers of the lookup tag registers' gated branch
+(logfix_1).
 
 Reset sequencing
 ----------------
@@ -228,14 +231,14 @@ port on the south edge.
    * - 0 to 31
      - chain ``4*b + c`` is chain ``c`` of bank ``b``, 527 flops each
    * - 32 to 34
-     - ``clk`` registers of the top, 552 flops each
+     - ``clk`` registers of the top, 552, 553 and 553 flops
    * - 35
      - ``clk_reg`` registers of the register port, 88 flops
 
 No chain crosses a clock domain. In shift both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1, and in function both are held at 0. The
 lengths are those of the chain listings that the placement stage of each level
-writes (``scan_chains.txt``) in run release_1, and the longest chain takes 552
+writes (``scan_chains.txt``) in run logfix_1, and the longest chain takes 553
 shift cycles. ``make scan-shift`` flushed every chain of the final netlists of
 both revisions with no miss. Scan shift and capture write the
 SRAMs, so the table must be cleared by ``rst_n`` after a scan test (see the
@@ -284,15 +287,14 @@ in the chip's grid up to the straps is outside it.
      - ECO (943 ps)
    * - ``emt_bank``
      - 2.0%
-     - 0.35% (2.47 mV)
-     - 0.37% (2.59 mV)
+     - 0.53% (3.74 mV)
+     - 0.56% (3.90 mV)
    * - ``almonte_emt``, top grid
      - 1.0%
-     - 0.95% (6.65 mV)
-     - 0.98% (6.86 mV)
+     - 0.95% (6.62 mV)
+     - 0.96% (6.70 mV)
 
-The figures are the worst of VDD and VSS in the sign-off runs of release_2
-(release 1.1).
+The figures are the worst of VDD and VSS in the sign-off runs of logfix_1.
 
 Hand-off views
 --------------
@@ -452,9 +454,9 @@ alone is 5% of a path of 200 ps or more. At loads far from the SDC's, the
 linear interpolation of the tables themselves can reach about 1.5 ps between
 46 and 92 fF, as in any Liberty table.
 
-The figures below are from the model steps of ``flow/handoff.mk`` in the
-release build of 1.1 (run release_2), on the hand-off databases, extraction
-and SDC of both revisions. The two modes
+The figures below are from the model steps of ``flow/handoff.mk`` in run
+logfix_1, on the hand-off databases, extraction and SDC of both revisions. The
+two modes
 gave the same figures at every corner, since the mode changes no cone of a
 port. Optimism and pessimism are the largest of each kind (setup, hold, late,
 early), in ps.
@@ -471,26 +473,26 @@ early), in ps.
    * - Base
      - SS
      - 305, 1,218
-     - -0.06, -0.27, 0.09, -0.48
-     - 6.54, 11.04, 0.53, 2.19
+     - -0.08, -0.30, 0.03, -0.46
+     - 6.53, 9.82, 0.48, 2.42
    * - Base
      - FF
      - 305, 1,218
-     - -0.06, -0.17, 0.02, -0.18
-     - 4.97, 4.08, 0.50, 0.88
+     - -0.06, -0.20, 0.01, -0.15
+     - 4.97, 3.92, 0.46, 0.99
    * - ECO
      - SS
      - 305, 1,218
-     - -0.06, -0.27, 0.09, -0.49
-     - 6.54, 11.04, 0.53, 2.19
+     - -0.08, -0.30, 0.02, -0.47
+     - 6.53, 9.82, 0.48, 2.42
    * - ECO
      - FF
      - 305, 1,218
-     - -0.06, -0.17, 0.03, -0.18
-     - 4.97, 4.07, 0.50, 0.88
+     - -0.06, -0.20, 0.00, -0.16
+     - 4.98, 3.92, 0.46, 0.99
 
-The largest pessimism is at the long scan nets (``scan_in[9]`` for setup,
-``scan_in[5]`` for hold), from the input pin loads above. The models of the
+The largest pessimism is at the long scan nets (``scan_in[21]`` for setup,
+``scan_in[5]`` for hold in the base), from the input pin loads above. The models of the
 previous hand-off, with one late arc an output and no derate, were optimistic
 by up to 32.3 ps for input setup, 39.1 ps for input hold, 54.8 ps for late and
 143.4 ps for early outputs at the 16 ports that were then compared (base,

@@ -327,6 +327,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 
      - 
      - 
+   * - `logfix_1 <logfix_1.rst>`_
+     - both levels, both revisions
+     - layout of the error log fix (RTL of efb1102) from an empty build, SIGNOFF PASS at all four configurations (no release bars), own checks and hand-off
+     - +56.0 ps bank, +33.2 ps top
+     - +39.4 ps bank, +8.5 ps top
+     - 0
+     - +2.8 ps bank, +11.7 ps top at 980 ps; +4.6 ps and +12.2 ps at 943 ps
+     - 0
+     - 0
+     - 1,929.7 um2 bank, 2,265.4 um2 top
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

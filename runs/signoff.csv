@@ -22,19 +22,19 @@ almonte_emt_943,bench_latency_cycles,10
 almonte_emt_943,bench_lookups_per_16_cycles,15
 almonte_emt_943,bench_window_end_ns,11321.9
 almonte_emt_943,bench_window_start_ns,7455.7
-almonte_emt_943,cell_area_um2,2213.27
-almonte_emt_943,core_area_um2,197880
-almonte_emt_943,die_area_um2,200953
+almonte_emt_943,cell_area_um2,2265.35
+almonte_emt_943,core_area_um2,198560
+almonte_emt_943,die_area_um2,201638
 almonte_emt_943,excepted_endpoints,344
 almonte_emt_943,exceptions,18
-almonte_emt_943,hold_slack_ns,0.010627
+almonte_emt_943,hold_slack_ns,0.012165
 almonte_emt_943,max_delays_ns,0.9
 almonte_emt_943,period_ns,0.943
-almonte_emt_943,power_mw,457.134
-almonte_emt_943,setup_slack_ns,0.013993
-almonte_emt_943,synth_cells,10654
-almonte_emt_943,timed_endpoints,9642
-almonte_emt_943,wire_length_um,265406
+almonte_emt_943,power_mw,456.712
+almonte_emt_943,setup_slack_ns,0.008536
+almonte_emt_943,synth_cells,10915
+almonte_emt_943,timed_endpoints,9650
+almonte_emt_943,wire_length_um,266638
 emt_bank,bench_cycles,14269
 emt_bank,bench_latency_cycles,10
 emt_bank,bench_lookups_per_16_cycles,15

@@ -14,42 +14,39 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**The base revision of main's RTL is signed off at both levels; its ECO
-revision at 943 ps is not yet.** Commit efb1102 changed the error log: a read
-of `LOG_DATA` whose transfer `rst_reg_n` cuts after the read took its entry
-now counts the entry as lost, and a rebuild that finds several newly
-uncorrectable ways counts the ways after the first as lost (interface note,
-Error log and Register port reset). The testbench's `reset_log_read` and
-`rebuild_log` tests fail on the earlier RTL and pass on it. Run logfix_1
-(`runs/logfix_1.rst`, files of fb5cac0) laid both levels out again from that
-RTL: SIGNOFF PASS at `emt_bank` (28 checks, setup +56.0 ps, hold +2.8 ps),
-`almonte_emt` (29 checks, setup +33.2 ps, hold +11.7 ps, port skew 45.5 ps)
-and `emt_bank_943` (29 checks, setup +39.4 ps, hold +4.6 ps), not under the
-release bars. The top's ECO round at 943 ps, its sign-off, the own checks and
-the hand-off views of that run are still to come. Two flow changes were
-needed: the merge columns' cells take their row's orientation (the taller
-bank put the spine's middle on another row), and a stage before the top's
-finish gives the clock gate and two buffers of the log entry that ends scan
-chain 32 the SLVT master (port skew 55.4 ps against 49 without it). Until the
-rest lands, the table below still gives release 1.1's figures, for the RTL of
-eec277b.
+**Main is signed off at both revisions** (run logfix_1, record
+`runs/logfix_1.rst`, files of commit fb5cac0, RTL of efb1102): SIGNOFF PASS at
+`emt_bank`, `almonte_emt`, `emt_bank_943` and `almonte_emt_943`, every own
+check passing on both revisions, and both hand-off trees built with the model
+comparison passing at every port. The sign-off runs were made without the
+release bars, each with `--record`, and no release build of this RTL was
+made. Release 1.1 (git tag `release-1.1` on eec277b, run release_2,
+`runs/release_2.rst`) holds the earlier RTL, and release 1.0 stays under
+`release-1.0`. The commits after fb5cac0 change documents and records only.
 
-**Release 1.1 is signed off at both revisions** (git tag `release-1.1` on
-commit eec277b, run release_2, record `runs/release_2.rst`). One
-uninterrupted `make -k -j3 signoff handoff SIGNOFF_ARGS=--release
-SIGNOFF_THREADS=6` from an empty build at eec277b ended with exit 0 in
-4 h 3 min: SIGNOFF PASS under the release bars at `emt_bank`, `almonte_emt`,
-`emt_bank_943` and `almonte_emt_943`, every own check passing on both
-revisions, and both hand-off trees built with the model comparison passing
-at every port. The base's final DEF and netlists are byte-identical to
-release 1.0's, and the ECO rounds' to those of bank_eco_2 and top_eco_4.
-Release 1.0 stays under the tag `release-1.0`. The commits after eec277b add
-a measurement of the ECO rounds' wires beside clock wires (`make
-eco-ndr-spacing`, run ndr_spacing_1, DR-22) with its trials, correct a
-comment of the ECO script and bring the documents up to date. They change no
-database, and the measurement did not run in the release build.
+Changes since release 1.1:
 
-Changes since 1.0, each found by a reading of the 1.0 hand-off (design review
+- The error log counts two kinds of entry that it used to lose (interface
+  note, Error log and Register port reset). A read of `LOG_DATA` whose
+  transfer `rst_reg_n` cuts after the read took its entry counts the entry as
+  lost, and a rebuild that finds several newly uncorrectable ways counts the
+  ways after the first as lost. The testbench's `reset_log_read` and
+  `rebuild_log` tests fail on the RTL of release 1.1 and pass on efb1102, and
+  the bank's own bench checks beat 15 after such a rebuild.
+- Both levels were laid out again from that RTL, and both ECO rounds ran again
+  on the new bases by make, so no ECO script or patch of release 1.1 fell out
+  of use. Two flow changes came with it: the top's merge
+  columns take the orientation of their row (the taller bank put the spine's
+  middle on an MX row, and the grid stage failed on VDD), and a stage before
+  the top's finish gives the clock gate and the two clock buffers of the log
+  entry register that ends scan chain 32 the SLVT master, so that the port
+  registers' clock spread is 45.5 ps against the 49 ps bar (55.4 ps without
+  it).
+- The interface note was corrected where it was false or left the behaviour
+  open (main reset, repairs, commands, counters, register transfers and the
+  bank's reset counts).
+
+Release 1.1's changes since 1.0, each found by a reading of the 1.0 hand-off (design review
 DR-17 to DR-21):
 
 - The ECO rounds keep the base's metal. A round used to route every signal
@@ -88,39 +85,35 @@ its commit.
 
 ## Targets and measured results
 
-Every figure below is from the release build of 1.1 (release_2, files of
-commit eec277b) unless the row names another run. The base revision's
-databases are those of release 1.0, so its figures equal release_1's, and the
-ECO rounds are those of bank_eco_2 and top_eco_4, so their records hold for
-the release. The sign-off figures are those of the command's own report.
-Other runs' files: flow_refactor_1 of 79d12cf, bank_bench_1 and
-bench_seeds_1 of bb56b67 with their testbenches, ndr_spacing_1 of 2f74753 to
-918a6a4.
+Every figure below is from run logfix_1 (files of commit fb5cac0) unless the
+row names another run. The sign-off figures are those of the command's own
+report. Other runs' files: bank_bench_1 and bench_seeds_1 of bb56b67 with their
+testbenches.
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks: setup +35.7 ps (SS), hold +4.8 ps (FF) | PASS, 30 checks: setup +19.1 ps (SS), hold +10.1 ps (FF) | release_2 (release bars) |
-| Sign-off, top | SIGNOFF PASS | PASS, 30 checks: setup +35.2 ps (SS), hold +9.2 ps (FF), clock skew 92.7 ps, port skew 47.3 ps | PASS, 31 checks: setup +14.0 ps (SS), hold +10.6 ps (FF), clock skew 92.7 ps, port skew 43.4 ps (limit 47.15 ps) | release_2 (release bars) |
-| Cells changed by the ECO | at most 4% at each level | | bank 50 added (0.43%), top 3 added and 9 Vt-swapped (0.08%) | release_2 (`make eco-count`) |
-| Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,284 of 12,337 nets and 317 of 317 clock nets, top 16,116 of 16,143 and 252 of 252 | release_2 (`make eco-wires`) |
-| Lookups per 16 cycles | at least 15 | 15 | 15 | release_2 (bench `+test=workload`) |
-| Latency, request to result | at most 13 cycles | 10 | 10 | release_2 (bench `+test=workload`) |
-| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +26.9 ps (SS), hold +3.7 ps (FF) between registers; inputs +9.8 ps, outputs +51.2 ps hold at FF | 0 failing: setup +5.7 ps (SS), hold +3.7 ps (FF) between registers, +10.7 ps at inputs | release_2 (`make flat-timing`) |
-| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,608 flops; 0 misses | the same chains, 0 misses on the ECO netlists | release_2 (`make scan-shift`) |
-| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | release_2 (`make fourstate`) |
-| SLVT share | at most 35% per level | bank 0.49%, top 14.35% (routed) | bank 0.49%, top 14.39% | release_2 (`make vt-mix`) |
-| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.35% (2.47 mV), top 0.95% (6.65 mV) | bank 0.37% (2.59 mV), top 0.98% (6.86 mV) | release_2 |
-| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,140 um2, top 200,953 um2 | same outline | release_2 (goals) |
-| Partition shape | 1.5:1 at 54% | 1.499:1, 54.49% placed | same | release_2 (`make floorplan-check-bank`) |
-| Top shape | 2:1 | 2.000:1 (633.96 x 316.98 um), judged at 2.0 +-0.05 | same | release_2 (`make floorplan-check-top`) |
-| Channels between partitions | at most 12 um | 11.83 um columns, 11.88 um spine | same | release_2 (`make floorplan-check-top`) |
-| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | release_2 (floorplan check, hand-off LEF check) |
-| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | release_2 (sign-off routing, floorplan check) |
-| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,764 cells a bank, 15,787 at the top, routed | 11,814 a bank, 15,790 at the top | release_2 |
-| Mutants caught | 26 of 30, 14 of 20 | bank 29/30 and 19/20 by the top's testbench, which alone counts at a release (30/30 and 20/20 with the bank's own, bank_bench_1), top 30/30 and 19/20 | the same: bank 29/30 and 19/20 (30/30 and 20/20 with the bank's own, bank_eco_2), top 30/30 and 19/20 | release_2; bank_bench_1, bank_eco_2 |
-| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | release_2 |
-| Power (workload activity) | reported | bank 55.5 mW, top 451.2 mW with the eight banks | bank 56.2 mW, top 457.1 mW | release_2 |
-| Hand-off models against the block | (1.1) no arc optimistic by more than 0.5 ps | every arc of 305 ports a view within tolerance: largest optimism 0.09 ps (late, `scan_out[19]` at SS), largest pessimism 11.0 ps (hold, `scan_in[5]`) | every arc within tolerance: largest optimism 0.09 ps (late, `scan_out[19]` at SS), largest pessimism 11.0 ps (hold, `scan_in[5]`) | release_2 (`make handoff`) |
+| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks: setup +56.0 ps (SS), hold +2.8 ps (FF) | PASS, 29 checks: setup +39.4 ps (SS), hold +4.6 ps (FF) | logfix_1 |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks: setup +33.2 ps (SS), hold +11.7 ps (FF), clock skew 112.0 ps, port skew 45.5 ps | PASS, 30 checks: setup +8.5 ps (SS), hold +12.2 ps (FF), clock skew 112.0 ps, port skew 39.4 ps (limit 47.15 ps) | logfix_1 |
+| Cells changed by the ECO | at most 4% at each level | | bank 38 added (0.33%), top 4 Vt-swapped (0.02%) | logfix_1 (`make eco-count`) |
+| Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,129 of 12,169 nets and 313 of 313 clock nets, top 16,604 of 16,614 and 252 of 252 | logfix_1 (`make eco-wires`) |
+| Lookups per 16 cycles | at least 15 | 15 | 15 | logfix_1 (bench `+test=workload`) |
+| Latency, request to result | at most 13 cycles | 10 | 10 | logfix_1 (bench `+test=workload`) |
+| Flat timing across the hierarchy | slack 0 or more at every endpoint, both modes | 0 failing: setup +24.7 ps (SS), hold +2.8 ps (FF) between registers; inputs +26.0 ps, outputs +54.6 ps hold at FF | 0 failing: setup +0.1 ps (SS), hold +10.0 ps (FF) between registers; inputs +22.4 ps setup at SS, +26.1 ps hold at FF | logfix_1 (`make flat-timing`) |
+| Scan shift through every chain | every chain flushes in order | bank 4 chains, 2,108 flops; top 36 chains, 18,610 flops; 0 misses | the same chains, 0 misses on the ECO netlists | logfix_1 (`make scan-shift`) |
+| Four-state run after reset | 0 unknown samples | 0 unknown samples, 60 of 60 results | same netlists up to synthesis | logfix_1 (`make fourstate`) |
+| SLVT share | at most 35% per level | bank 0.53%, top 16.95% (routed) | bank 0.53%, top 16.96% | logfix_1 (`make vt-mix`) |
+| Static IR drop | 3% per rail (2.0% bank, 1.0% top) | bank 0.53% (3.74 mV), top 0.95% (6.62 mV) | bank 0.56% (3.90 mV), top 0.96% (6.70 mV) | logfix_1 |
+| Die area | bank at most 15,300 um2, top at most 203,000 um2 | bank 15,184 um2, top 201,638 um2 | same outline | logfix_1 (goals) |
+| Partition shape | 1.5:1 at 54% | 1.500:1, 54.44% placed | same | logfix_1 (`make floorplan-check-bank`) |
+| Top shape | 2:1 | 2.000:1 (635.04 x 317.52 um), judged at 2.0 +-0.05 | same | logfix_1 (`make floorplan-check-top`) |
+| Channels between partitions | at most 12 um | 11.72 um columns, 11.88 um spine | same | logfix_1 (`make floorplan-check-top`) |
+| Keep-out at the north-east corner | 25 x 25 um, all layers | 25 x 25 um, M1 to M7 and placement | same | logfix_1 (floorplan check, hand-off LEF check) |
+| Routing layers | M1-M6 bank, M1-M7 top | bank M6, top M7 | same | logfix_1 (sign-off routing, floorplan check) |
+| Size | about 207,000 cells, 40 SRAMs (corrected in the plan to about 110,000) | 40 SRAMs; 11,600 cells a bank, 16,259 at the top, routed | 11,638 a bank, 16,259 at the top | logfix_1 |
+| Mutants caught | 26 of 30, 14 of 20 | bank 30/30 and 20/20 with its own bench (29/30 and 19/20 by the top's testbench alone, which is what counts at a release), top 30/30 and 19/20 | bank the same, top 30/30 and 19/20 | logfix_1 |
+| Coverage | 90% lines and branches | bank 98.8% / 100%, top 98.8% / 99.3% | the same | logfix_1 |
+| Power (workload activity) | reported | bank 55.4 mW, top 450.9 mW with the eight banks | bank 56.1 mW, top 456.7 mW | logfix_1 |
+| Hand-off models against the block | (1.1) no arc optimistic by more than 0.5 ps | every arc of 305 ports a view within tolerance: largest optimism 0.03 ps (late, `scan_out[28]` at SS), largest pessimism 9.8 ps (hold, `scan_in[5]`) | every arc within tolerance: largest optimism 0.02 ps (late, `scan_out[28]` at SS), largest pessimism 9.8 ps (hold, `scan_in[5]`) | logfix_1 (`make handoff`) |
 
 The specification's cell ceiling of 24,000 a bank is twice the corrected planned
 size of about 12,000. The first synthesis at the largest allowed size (`WAYS` =
@@ -155,27 +148,41 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- The ECO rounds of the release are those that bank_eco_2 and top_eco_4 made
-  by hand, byte for byte. Their sign-off runs under the release bars were
-  made in release_2, but the rounds' records (the before-and-after tables,
-  router iterations) are those two runs'.
+- Main's RTL has not been through a release build. Run logfix_1 signed it off
+  without the release bars, in one build folder but several makes, with the
+  flow brought forward between them for the faults in its record; the
+  stages whose inputs had not changed were kept.
+- The base's fast-corner hold inside the bank is +2.8 ps in the bank's
+  sign-off and in flat timing (logfix_1), against +4.8 ps in release 1.1.
+  Flat timing reads it inside a bank no worse than alone this time, but the
+  bank's flow keeps no margin for the 4 to 6 ps that a bank has lost there
+  before.
+- The ECO revision's setup is thin. The top's round met setup by 8.5 ps in
+  its own timing, short of its 15 ps margin, the sign-off run reads +8.5 ps,
+  and flat timing at 943 ps, with each bank's own parasitics, reads +0.1 ps
+  between registers (logfix_1). It passes, but the banks' views are that
+  much kinder than the banks on the worst paths.
+- A read of `LOG_DATA` acknowledged within 2 `clk_reg` cycles of the fall of
+  `rst_reg_n` may return its entry and also count it as lost, since the main
+  clock domain counts every read whose acknowledge it still holds when it
+  sees the reset (the testbench's `reset_log_read` sees this at 0.5 and 1.5
+  cycles after the fall). The count can therefore be one high, never low.
 - The ECO rounds rest on the detailed router's own behaviour: its first three
   iterations rip up no net that has wires. Where a new cell sits under a kept
-  wire, the fourth iteration may move that wire, and 4 of the bank's nets
-  were moved so (bank_eco_2). `make eco-wires` names each such net by the cell
+  wire, the fourth iteration may move that wire, and 2 of the bank's nets
+  were moved so (logfix_1). `make eco-wires` names each such net by the cell
   that its base wire crosses.
 - The ECO route lifts the clock nets' double-spacing rule, because the router
   reads the tree's tapered pin connections as spacing faults under it, and
   its check after the round holds new wires to the layers' own spacing only.
-  Two of the bank's re-routed nets and one of the top's run beside a clock
-  wire at one track pitch, half the rule's spacing, at four places (longest
-  run 0.636 um, run ndr_spacing_1 on the rounds of bank_eco_2 and top_eco_4,
-  which the release reproduces byte for byte, DR-22). The clock wires
-  themselves are put back exactly, sign-off times the extracted coupling and
-  holds rule nets to the LEF's spacing only. Two trials of a fix failed
+  One of the bank's re-routed nets runs beside a clock wire at the layer's own
+  spacing, half the rule's, at three places (longest run 0.325 um), and the
+  top has none (logfix_1, DR-22). The clock wires themselves are put back
+  exactly, sign-off times the extracted coupling and holds rule nets to the
+  LEF's spacing only. Two trials of a fix on the rounds of release 1.1 failed
   (ndr_spacing_1).
-- The router's own check reads 154 markers on the signed-off base of the bank
-  and 184 on the top's, end-of-line keep-outs and spacing at its patches,
+- The router's own check reads 106 markers on the signed-off base of the bank
+  and 140 on the top's (logfix_1), end-of-line keep-outs and spacing at its patches,
   which sign-off's DRC and routing checks pass. A round is held to the
   base's markers, not to none.
 - The top's closure stage still routes every signal net again after its hold
@@ -186,7 +193,7 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   top's mutant `st_uncorrectable` of `u_bank6`. Each changes a bank output only
   while the bank is held by reset or its sweep, which the top gates off. The
   bank's own bench catches both bank mutants in the runs that count it
-  (bank_bench_1). An assertion of the zero rule on every bank instance's pins
+  (bank_bench_1, and logfix_1's bank runs at both periods). An assertion of the zero rule on every bank instance's pins
   in the top's testbench held in the 24 RTL runs of `make bench-seeds`
   (2,792 to 8,120 bank cycles judged a run), but the sign-off command's design
   check refuses a bench that reaches inside the design (`bench/inside`, 72
@@ -197,7 +204,8 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   limit. A rebuild of release 1.0 from a clean checkout of bb56b67 read 28 of
   30 at the bank at 980 ps with 21 among the survivors, so on a loaded
   machine the proof can run out of time. Our runs since then all read 29 of
-  30 by the top's testbench, release_2 at both bank configurations included.
+  30 by the top's testbench, release_2 and logfix_1 at both bank
+  configurations included.
 - The hand-off models' checks are scalar at the SDC's driver slew, the output
   tables are compared at the SDC's 4 fF load only, and the clock tree path
   arcs of `write_timing_model` are left as written (without derate, and at
@@ -205,7 +213,13 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   pass through the bank's views, which hold a late arc only. The models were
   compared with the block in OpenSTA only.
 - The top keeps its own scan stitcher: the common one cannot split chains by
-  clock domain, numbers chains from 0 and ends them at the north edge.
+  clock domain, numbers chains from 0 and ends them at the north edge. The
+  stitcher picks chain ends by place and not by clock branch, so a chain can
+  end on a register behind a clock gate, whose late clock counts in the port
+  registers' spread. The top's flow names the three clock cells of the one
+  such end of logfix_1 (`TOP_CLOCK_VT_SWAPS`, SLVT), so a new placement must be
+  read again for it: the clock Vt stage stops on a name that is gone, but not
+  on a new late chain end.
 - A bank holds one log entry, and its lost-event count stops at 15 between
   collections.
 
