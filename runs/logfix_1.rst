@@ -5,9 +5,10 @@ Both levels laid out again from the RTL of efb1102, which counts a
 ``LOG_DATA`` read cut by ``rst_reg_n`` and a rebuild's further uncorrectable
 ways as lost log entries. The build ran in a clone of main with ``build/``
 linked to an empty folder, at the pinned thread counts (bank flow 4, top flow
-and ECO rounds 8). It was not one make: the clone was brought forward three
-times while it ran, for the faults below, and each make went on from the
-stages whose inputs had not changed. The last make was
+and ECO rounds 8). It was not one make: the clone, first at efb1102, was
+brought forward four times while it ran, for the tests and the faults below,
+and each make went on from the stages whose inputs had not changed. The last
+make was
 
 ::
 
