@@ -302,9 +302,10 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit 26f11c8
-(the RTL, testbench and floorplan changes of logfix_1) with an empty HOME and
-no other environment in 766 s, beside a layout run, on acfeabc (the release
-record) in 581 s, and earlier on
+Vt checks of the placed bank. It passed on a clean clone of commit 0a72a49
+(the record of logfix_1; the commits after it change the run record and this
+README only) with an empty HOME and no other environment in 566 s, on
+666f3f2 in 780 s and 26f11c8 in 766 s beside layout runs, on acfeabc (the
+release record) in 581 s, and earlier on
 clean clones of 536e542 (468 s), 2f74753 (465 s), 289bd53 (511 s) and
 529e884 (497 s).
