@@ -406,9 +406,10 @@ A write to ``CMD`` starts a command when ``CMD_STATUS.busy`` is 0, sets ``busy``
 and clears ``refused`` and ``collision``. A write to ``CMD`` while ``busy`` is 1 is
 ignored and sets ``collision``. ``busy`` falls when the command is complete, and a
 register transfer never waits for it. It falls within 32 maintenance slots of the
-``CMD`` write (21 for ``READ``, 3 for the other commands). An unused opcode
-completes at once and changes nothing. A write to ``CMD`` while ``busy`` is 0 is
-accepted even for an unused opcode or a refused ``INSERT``: ``CMD`` reads back its
+``CMD`` write for ``INSERT``, ``DELETE`` and ``REBUILD``, 21 for ``READ`` and 3 for
+the other commands. An unused opcode completes at once and changes nothing. A
+write to ``CMD`` while ``busy`` is 0 is accepted even for an unused opcode or a
+refused ``INSERT``: ``CMD`` reads back its
 fields and ``collision`` is cleared.
 
 .. list-table::
@@ -505,8 +506,9 @@ repair, from its request until its row is written. A request while one is held i
 dropped and counted in ``DROPPED_REPAIRS``, since the next lookup of that row finds
 the error again. A lookup's request is taken 4 cycles after its slot, so a lookup
 that read the row in the 3 slots before the held repair wrote it is queued as a
-new repair. A repair is a rebuild of the row, and it is done in maintenance slots
-after any pending register command. A repair's row is written within 18
+new repair. A repair can read its row from the slot after its request is taken.
+A repair is a rebuild of the row, and it is done in maintenance slots after any
+pending register command. A repair's row is written within 18
 maintenance slots after its lookup.
 
 Register transfers
