@@ -103,21 +103,7 @@ global_route -start_incremental
 # CLOCK BUFFER SWAPS
 # Each "instance:vt" of ECO_VT_SWAPS takes that Vt of its master, with the
 # same footprint and pins, ahead of the repair (eco/eco.mk gives the reason).
-set vt_swaps 0
-foreach swap [expr {[info exists ::env(ECO_VT_SWAPS)] ? $::env(ECO_VT_SWAPS) : ""}] {
-  lassign [split $swap :] name vt
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "ECO_VT_SWAPS names $name, which is no instance of $level"
-  }
-  set master_name [regsub {_(L|R|SL)$} [[$inst getMaster] getName] _$vt]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name for $name"
-  }
-  $inst swapMaster $master
-  incr vt_swaps
-}
+set vt_swaps [swap_vt [expr {[info exists ::env(ECO_VT_SWAPS)] ? $::env(ECO_VT_SWAPS) : ""}] ECO_VT_SWAPS]
 if {$vt_swaps > 0} {
   lappend summary [slack_line "after $vt_swaps Vt swaps of ECO_VT_SWAPS"]
   puts [lindex $summary end]

@@ -187,7 +187,7 @@ $(TOP_BUILD)/5_3_closure.odb: $(call signed,$(TOP_BUILD)/5_3_closure.odb,$(TOP_B
 TOP_CLOCK_VT_SWAPS ?= u_csr.u_log.g_entry\[12\].u_entry_gate.u_icg:SL \
   clkbuf_0_u_csr.u_log.g_entry\[12\].entry_clk:SL clkbuf_1_0__f_u_csr.u_log.g_entry\[12\].entry_clk:SL
 
-$(TOP_BUILD)/5_4_clock_vt.odb: $(call signed,$(TOP_BUILD)/5_4_clock_vt.odb,$(TOP_BUILD)/5_3_closure.odb $(TOP_FLOW)/clock_vt.tcl,CLOCK_VT_SWAPS=$(TOP_CLOCK_VT_SWAPS))
+$(TOP_BUILD)/5_4_clock_vt.odb: $(call signed,$(TOP_BUILD)/5_4_clock_vt.odb,$(TOP_BUILD)/5_3_closure.odb $(TOP_FLOW)/clock_vt.tcl flow/common/steps.tcl,CLOCK_VT_SWAPS=$(TOP_CLOCK_VT_SWAPS))
 	@$(call top_run,env CLOCK_VT_SWAPS='$(TOP_CLOCK_VT_SWAPS)' $(OPENROAD) -no_init -exit $(TOP_FLOW)/clock_vt.tcl,5_4_clock_vt)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(call signed,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/5_4_clock_vt.odb flow/common/finish.tcl flow/common/steps.tcl flow/common/libraries.tcl,$(call top_pick,FLOW_THREADS))

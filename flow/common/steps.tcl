@@ -125,3 +125,30 @@ proc check_nets_routed {} {
     error "[llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
   }
 }
+
+# VT SWAPS
+# Each "instance:vt" word of swaps gives that instance the master of Vt vt
+# (L, R or SL) with the same footprint and pins, so that no wire changes. The
+# words are split at white space, not read as a Tcl list, so that a name keeps
+# its escaped brackets. what names the list in an error. Returns the count.
+proc swap_vt {swaps what} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach swap [regexp -all -inline {\S+} $swaps] {
+    lassign [split $swap :] name vt
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$what names $name, which is no instance of [$block getName]"
+    }
+    set old_name [[$inst getMaster] getName]
+    set master_name [regsub {_(L|R|SL)$} $old_name _$vt]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name for $name"
+    }
+    $inst swapMaster $master
+    puts "Vt swap: $name $old_name to $master_name"
+    incr count
+  }
+  return $count
+}
