@@ -22,7 +22,11 @@ comparison passing at every port. The sign-off runs were made without the
 release bars, each with `--record`, and no release build of this RTL was
 made. Release 1.1 (git tag `release-1.1` on eec277b, run release_2,
 `runs/release_2.rst`) holds the earlier RTL, and release 1.0 stays under
-`release-1.0`. The commits after fb5cac0 change documents and records only.
+`release-1.0`. The commits after fb5cac0 change documents and records, except
+4539180, which puts the Vt swap loop of the top's clock Vt stage and of the
+ECO round into one procedure (`swap_vt`). The clock Vt stage with it wrote a
+database byte-identical to logfix_1's; the other stages and both ECO rounds
+have not been run on 4539180's files yet.
 
 Changes since release 1.1:
 
