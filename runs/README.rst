@@ -337,6 +337,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 1,929.7 um2 bank, 2,265.4 um2 top
+   * - `release_3 <release_3.rst>`_
+     - both levels, both revisions
+     - release build of 1.2 (commit 4539180) from an empty build in one make, SIGNOFF PASS at all four configurations under the release bars, own checks and hand-off; final files equal to logfix_1's
+     - +56.0 ps bank, +33.2 ps top
+     - +39.4 ps bank, +8.5 ps top
+     - 0
+     - +2.8 ps bank, +11.7 ps top at 980 ps; +4.6 ps and +12.2 ps at 943 ps
+     - 0
+     - 0
+     - 1,929.7 um2 bank, 2,265.4 um2 top
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

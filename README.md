@@ -14,21 +14,20 @@ its own clock domain, the counters and the error log. The base revision targets
 
 ## Status
 
-**Main is signed off at both revisions** (run logfix_1, record
-`runs/logfix_1.rst`, files of commit fb5cac0, RTL of efb1102): SIGNOFF PASS at
-`emt_bank`, `almonte_emt`, `emt_bank_943` and `almonte_emt_943`, every own
+**Release 1.2 is signed off at both revisions under the release bars** (git
+tag `release-1.2` on commit 4539180, release build release_3, record
+`runs/release_3.rst`, RTL of efb1102): one make from an empty build folder
+gave SIGNOFF PASS at `emt_bank`, `almonte_emt`, `emt_bank_943` and
+`almonte_emt_943`, each run comparing its figures with the records, every own
 check passing on both revisions, and both hand-off trees built with the model
-comparison passing at every port. The sign-off runs were made without the
-release bars, each with `--record`, and no release build of this RTL was
-made. Release 1.1 (git tag `release-1.1` on eec277b, run release_2,
-`runs/release_2.rst`) holds the earlier RTL, and release 1.0 stays under
-`release-1.0`. The commits after fb5cac0 change documents and records, except
-4539180, which puts the Vt swap loop of the top's clock Vt stage and of the
-ECO round into one procedure (`swap_vt`). The clock Vt stage with it wrote a
-database byte-identical to logfix_1's; the other stages and both ECO rounds
-have not been run on 4539180's files yet.
+comparison passing at every port. Its final DEF files and netlists of both
+levels and both revisions are byte-identical to those of run logfix_1
+(`runs/logfix_1.rst`, files of fb5cac0), which made the records. Release 1.1
+(tag `release-1.1` on eec277b, run release_2) holds the earlier RTL, and
+release 1.0 stays under `release-1.0`. The commits after 4539180 change
+documents and records only.
 
-Changes since release 1.1:
+Release 1.2's changes since 1.1:
 
 - The error log counts two kinds of entry that it used to lose (interface
   note, Error log and Register port reset). A read of `LOG_DATA` whose
@@ -46,6 +45,9 @@ Changes since release 1.1:
   entry register that ends scan chain 32 the SLVT master, so that the port
   registers' clock spread is 45.5 ps against the 49 ps bar (55.4 ps without
   it).
+- The Vt swaps of the top's clock Vt stage and of the ECO round share one
+  procedure (`swap_vt`, commit 4539180); both rounds' files came out as
+  before.
 - The interface note was corrected where it was false or left the behaviour
   open (main reset, repairs, commands, counters, register transfers and the
   bank's reset counts).
@@ -90,14 +92,16 @@ its commit.
 ## Targets and measured results
 
 Every figure below is from run logfix_1 (files of commit fb5cac0) unless the
-row names another run. The sign-off figures are those of the command's own
+row names another run; the release build release_3 (commit 4539180) made the
+same final files and read the same sign-off figures, and passed the same own
+checks. The sign-off figures are those of the command's own
 report. Other runs' files: bank_bench_1 and bench_seeds_1 of bb56b67 with their
 testbenches.
 
 | Target | Specification | Base, 980 ps | ECO revision, 943 ps | Run |
 |---|---|---|---|---|
-| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks: setup +56.0 ps (SS), hold +2.8 ps (FF) | PASS, 29 checks: setup +39.4 ps (SS), hold +4.6 ps (FF) | logfix_1 |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks: setup +33.2 ps (SS), hold +11.7 ps (FF), clock skew 112.0 ps, port skew 45.5 ps | PASS, 30 checks: setup +8.5 ps (SS), hold +12.2 ps (FF), clock skew 112.0 ps, port skew 39.4 ps (limit 47.15 ps) | logfix_1 |
+| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks under the release bars: setup +56.0 ps (SS), hold +2.8 ps (FF) | PASS, 30 checks under the release bars: setup +39.4 ps (SS), hold +4.6 ps (FF) | release_3 (logfix_1 the same, 28 and 29 checks without the record comparison) |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks under the release bars: setup +33.2 ps (SS), hold +11.7 ps (FF), clock skew 112.0 ps, port skew 45.5 ps | PASS, 31 checks under the release bars: setup +8.5 ps (SS), hold +12.2 ps (FF), clock skew 112.0 ps, port skew 39.4 ps (limit 47.15 ps) | release_3 (logfix_1 the same, 29 and 30 checks) |
 | Cells changed by the ECO | at most 4% at each level | | bank 38 added (0.33%), top 4 Vt-swapped (0.02%) | logfix_1 (`make eco-count`) |
 | Wires kept by the ECO | (1.1) the base's wires of every untouched net and every clock net | | bank 12,129 of 12,169 nets and 313 of 313 clock nets, top 16,604 of 16,614 and 252 of 252 | logfix_1 (`make eco-wires`) |
 | Lookups per 16 cycles | at least 15 | 15 | 15 | logfix_1 (bench `+test=workload`) |
@@ -152,10 +156,6 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
 
 ## Known weaknesses
 
-- Main's RTL has not been through a release build. Run logfix_1 signed it off
-  without the release bars, in one build folder but several makes, with the
-  flow brought forward between them for the faults in its record; the
-  stages whose inputs had not changed were kept.
 - The base's fast-corner hold inside the bank is +2.8 ps in the bank's
   sign-off and in flat timing (logfix_1), against +4.8 ps in release 1.1.
   Flat timing reads it inside a bank no worse than alone this time, but the
@@ -193,7 +193,8 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   repair. It is a stage of the base flow, before sign-off, and its margin
   allows for the move.
 - At a release the sign-off command counts the top's testbench alone, and
-  the bank's mutants 25 (`beat_s2`) and `st_dropped` survive it, as do the
+  the bank's mutants 24 (`beat_s2`, numbered 25 before the RTL of efb1102)
+  and 103 (`st_dropped`) survive it (release_3), as do the
   top's mutant `st_uncorrectable` of `u_bank6`. Each changes a bank output only
   while the bank is held by reset or its sweep, which the top gates off. The
   bank's own bench catches both bank mutants in the runs that count it
@@ -306,7 +307,8 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit 0a72a49
+Vt checks of the placed bank. It passed on a clean clone of commit 4539180
+(the release build's commit) in 543 s beside layout runs, on 0a72a49
 (the record of logfix_1; the commits after it change the run record and this
 README only) with an empty HOME and no other environment in 566 s, on
 666f3f2 in 780 s and 26f11c8 in 766 s beside layout runs, on acfeabc (the
