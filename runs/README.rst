@@ -347,6 +347,16 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 0
      - 0
      - 1,929.7 um2 bank, 2,265.4 um2 top
+   * - `stitch_1 <stitch_1.rst>`_
+     - almonte_emt, both revisions
+     - trial, not on main: scan chain ends on the ungated clock tree and no clock Vt stage; SIGNOFF PASS at both periods without the release bars
+     - +39.1 ps top
+     - +12.6 ps top
+     - 0
+     - +12.7 ps at 980 ps, +13.5 ps at 943 ps
+     - 0
+     - 0 (181 router markers on the base)
+     - 
 
 `reset_sweep <reset_sweep.rst>`_ and `fourstate_1 <fourstate_1.rst>`_ record
 the changes that the four-state run called for. ``signoff.csv`` holds the bank's recorded

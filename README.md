@@ -224,7 +224,12 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   registers' spread. The top's flow names the three clock cells of the one
   such end of logfix_1 (`TOP_CLOCK_VT_SWAPS`, SLVT), so a new placement must be
   read again for it: the clock Vt stage stops on a name that is gone, but not
-  on a new late chain end.
+  on a new late chain end. Trial stitch_1 (`runs/stitch_1.rst`, local branch
+  `stitch-trial`, not on main) takes every chain's first and last flop from
+  the ungated tree and drops the clock Vt stage: the top signed off at both
+  periods without the release bars (port skew 45.4 and 39.3 ps, setup
+  +39.1 and +12.6 ps), with 181 router markers on its base against 140. It
+  needs a release build of the top to reach main.
 - A bank holds one log entry, and its lost-event count stops at 15 between
   collections.
 
