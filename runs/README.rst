@@ -349,7 +349,7 @@ and the worst corner for hold. Blank cells were not measured in that run.
      - 1,929.7 um2 bank, 2,265.4 um2 top
    * - `stitch_1 <stitch_1.rst>`_
      - almonte_emt, both revisions
-     - trial, not on main: scan chain ends on the ungated clock tree and no clock Vt stage; SIGNOFF PASS at both periods without the release bars
+     - trial, not on main: scan chain ends on the ungated clock tree and no clock Vt stage; SIGNOFF PASS at both periods without the release bars; the ECO revision fails ``eco-wires`` (1 net)
      - +39.1 ps top
      - +12.6 ps top
      - 0

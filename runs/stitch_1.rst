@@ -130,12 +130,36 @@ setup is 4.1 ps wider, still short of the round's 15 ps margin. Own checks of th
 the trial (floorplan checks, Vt mix 16.94% SLVT at the top, four-state run,
 scan shift of 36 chains with 0 misses, flat timing).
 
+ECO revision's own checks
+-------------------------
+
+``make own-checks-eco`` failed in the trial, on ``eco-wires``::
+
+    cells changed (added, removed, moved or resized): 2
+    wires kept: 16597 nets, routed again: 6 nets
+    clock nets with the base's wires: 252 of 252
+    routed again on no changed cell, with a base wire across a changed cell: 1
+      crossing: u_merge.g_column\[2\].u_column/_007_ (its base wire crosses clkbuf_1_0__f_u_slot.request_clk)
+      FAULT net u_merge.g_column\[2\].u_column/_014_ has other wires than in the base and no changed cell
+    ECOWIRES FAIL: 1 nets
+
+The round swapped only the two listed leaf buffers, and the router moved a
+merge-column net that neither touches nor crosses them. This is the
+weakness that the README lists for the rounds (they rest on the router's
+incremental behaviour), here as a miss; it was not traced further. The
+other checks of the ECO revision passed: ``eco-count`` 2 of 16,248 cells
+(0.01%), clock rule spacing none at the top, scan shift, floorplan, Vt mix,
+and flat timing at 943 ps with setup +4.2 ps at SS and hold +10.0 ps at FF
+between registers (release_3: +0.1 ps and +10.0 ps).
+
 Not covered
 -----------
 
-- The ECO revision's own checks and hand-off trees of the trial had not
-  finished when this record was written, so ``eco-count``, ``eco-wires``,
-  flat timing at 943 ps and the model comparison of the trial are not given.
+- Because of the ``eco-wires`` miss the trial does not meet every own check
+  of the ECO revision, and could not land as it stands.
+
+- The trial's hand-off trees had not been finished when this record was
+  written, so its model comparison is not given.
 - The trial is not a release build, and its bank was copied. The trial's
   ``--record`` figures went to its own clone's ``runs/signoff.csv``, not to
   main's, which keeps logfix_1's.

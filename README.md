@@ -228,8 +228,10 @@ check; sign-off's clocks check holds clock-pin slew at typical to 60 ps.
   `stitch-trial`, not on main) takes every chain's first and last flop from
   the ungated tree and drops the clock Vt stage: the top signed off at both
   periods without the release bars (port skew 45.4 and 39.3 ps, setup
-  +39.1 and +12.6 ps), with 181 router markers on its base against 140. It
-  needs a release build of the top to reach main.
+  +39.1 and +12.6 ps), with 181 router markers on its base against 140, but
+  its ECO round failed `eco-wires`: the router moved one merge-column net
+  that is on no changed cell and crosses none. It needs that mended and a
+  release build of the top to reach main.
 - A bank holds one log entry, and its lost-event count stops at 15 between
   collections.
 
