@@ -314,8 +314,10 @@ bench-seeds`), `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (the bank's with its own testbench), the bank's flow through global
 placement, `signoff run --early` on the placed bank and on the top's netlist
 (synthesized against a budget view of the placed bank), and the floorplan and
-Vt checks of the placed bank. It passed on a clean clone of commit 4539180
-(the release build's commit) in 543 s beside layout runs, on 0a72a49
+Vt checks of the placed bank. It passed on a clean clone of commit 12b94ca
+(the records of release_3 and stitch_1; the commit after it changes this
+README only) in 479 s, on 4539180 (the release build's commit) in 543 s
+beside layout runs, on 0a72a49
 (the record of logfix_1; the commits after it change the run record and this
 README only) with an empty HOME and no other environment in 566 s, on
 666f3f2 in 780 s and 26f11c8 in 766 s beside layout runs, on acfeabc (the
