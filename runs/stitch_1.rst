@@ -126,9 +126,12 @@ Results
 The port skew figure barely moves, so another port register now sets it
 (which one was not read). It is met without a clock cell named by hand, and
 a new placement cannot end a chain behind a clock gate. The ECO revision's
-setup is 4.1 ps wider, still short of the round's 15 ps margin. Own checks of the base passed in
-the trial (floorplan checks, Vt mix 16.94% SLVT at the top, four-state run,
-scan shift of 36 chains with 0 misses, flat timing).
+setup is 4.1 ps wider, still short of the round's 15 ps margin. Own checks
+of the base passed in the trial (floorplan checks, Vt mix 16.94% SLVT at the
+top, four-state run, scan shift of 36 chains with 0 misses, flat timing).
+Both hand-off trees of the trial were built after their sign-off runs, and
+the model comparison passed at every arc, largest optimism 0.03 ps (base)
+and 0.02 ps (ECO), late ``scan_out[28]`` at SS, as in release_3.
 
 ECO revision's own checks
 -------------------------
@@ -157,9 +160,6 @@ Not covered
 
 - Because of the ``eco-wires`` miss the trial does not meet every own check
   of the ECO revision, and could not land as it stands.
-
-- The trial's hand-off trees had not been finished when this record was
-  written, so its model comparison is not given.
 - The trial is not a release build, and its bank was copied. The trial's
   ``--record`` figures went to its own clone's ``runs/signoff.csv``, not to
   main's, which keeps logfix_1's.
